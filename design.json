@@ -25,10 +25,12 @@
   "bench": {
     "top": "kathak_ipf_tb",
     "files": ["tb/kathak_ipf_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=reset_core", "+test=reset_apb",
+                 "+test=review_fill", "+test=review_scan", "+test=ordering", "+test=config",
+                 "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "model/ipf_model.py",

@@ -22,9 +22,12 @@ A line address is a 40-bit physical address of a 64-byte line (byte address
 bits 45 to 6). The L1 instruction cache is 128 KB, 8-way, with 256 sets, so
 the set index of line ``L`` is ``L[7:0]`` and its tag is ``L[39:8]``.
 
-Every output is driven from a register. The single exception is that
-``l2_req_valid``, ``l2_req_line`` and ``l2_req_id`` change in the cycle after
-a transfer, which needs ``l2_req_ready`` at the edge. Every input is captured
+Every core-domain output is driven from a register. The L2 request
+registers load their next request at the edge of a transfer, which needs
+``l2_req_ready`` at that edge. ``apb_prdata`` and ``apb_pslverr`` are decoded
+in the access phase from the address registered at the end of the setup
+phase, so that no transfer needs a wait state; the APB budget of half a
+10 ns period leaves ample time for that decode. Every input is captured
 in a register at its edge of the die before any logic uses it.
 
 Ports
@@ -221,9 +224,15 @@ port of that domain, with the outcome stated for the normal case. Transfers
 sampled at the edge that ends the reset, or at any earlier edge while the reset
 port is low, are ignored.
 
-While ``rst_n`` is low, or was low at the previous edge:
+The core domain is in reset from the first edge that samples ``rst_n`` low
+until the reset ends. Its reset register takes effect one edge later, so the
+outputs are judged from the second edge that samples ``rst_n`` low:
 
-* ``enq_ready``, ``fetch_rsp_valid`` and ``l2_req_valid`` are low.
+* From that edge until the reset ends, ``enq_ready``, ``fetch_rsp_valid`` and
+  ``l2_req_valid`` are low. In the cycle after the first edge that samples
+  ``rst_n`` low they may still show a response or request, which the
+  neighbours, reset by the same signal, ignore. ``enq_ready`` may fall one
+  edge earlier.
 * The queue, the request filter, the miss table and the request queue are
   emptied. Every prefetch-buffer slot becomes free and holds no line.
 * Every set of the tag copy becomes uninitialized (see `Tag copy`_). The tag
@@ -254,8 +263,12 @@ order they were accepted. An entry is accepted at an edge that samples
 ``enq_valid`` and ``enq_ready`` high. ``enq_ready`` is high at an edge
 whenever the queue holds fewer than 32 entries counting every entry accepted
 at earlier edges and not yet removed, so that exactly 32 entries are taken
-from an empty queue with no returns before ``enq_ready`` falls. It rises
-again in the cycle after an edge that frees an entry.
+from an empty queue with no returns before ``enq_ready`` falls. Entries
+removed by a flush are counted as free from the edge that samples the flush,
+so ``enq_ready`` is high in the next cycle. A return is matched against the
+ID registers in the cycle after it is sampled, so the entries it removes are
+counted as free one edge later, and ``enq_ready`` is high from the second
+edge after the one that sampled the return.
 
 An edge that samples ``enq_flush`` high removes every entry accepted at an
 earlier edge. An entry accepted at the same edge is kept and becomes the only
@@ -277,7 +290,9 @@ Scan pointer and probes
 The scan pointer walks the queue from the oldest entry towards the newest and
 probes each entry's line in the tag copy, at most one entry a cycle. It stays
 less than the prefetch distance ``D`` (1 to 32, register ``CONTROL``) entries
-ahead of the oldest entry and never passes the newest. A return that removes
+ahead of the oldest entry and never passes the newest: the entries at offsets
+0 to ``D`` - 1 from the oldest can be scanned, so with ``D`` = 1 only the
+oldest entry is. A return that removes
 the entry under the scan pointer, or entries beyond it, moves the scan pointer
 to the new oldest entry in the same cycle, so entries that fetch has consumed
 are never probed afterwards.
@@ -322,7 +337,8 @@ Request filter and request queue
 --------------------------------
 
 A probe that misses in the tag copy is checked against the request filter,
-which holds the last ``FILTER_DEPTH`` lines that it let through. A line found
+which holds the last ``FILTER_DEPTH`` lines that it let through.
+``FILTER_DEPTH`` is 96. A line found
 in the filter is dropped. A line not found is written into the filter at its
 round-robin pointer in the same cycle, replacing the oldest line, and passed
 to a 4-entry request queue. Two probes of one line in consecutive cycles
@@ -370,8 +386,11 @@ Prefetch buffer and lookup
 --------------------------
 
 The prefetch buffer has 64 slots. A slot is allocated when its miss entry is
-allocated, in index order starting from slot 0 after a core reset, skipping
-slots that are pending (allocated and not yet complete). Allocation removes
+allocated. Each allocation takes the first slot that is not pending
+(allocated and not yet complete), searching in index order from the slot
+after the last one allocated and wrapping at 63; the first allocation after a
+core reset takes slot 0. A slot that completes at the edge of an allocation
+counts as not pending for the next one. Allocation removes
 the line the slot held before. A lookup sampled at an edge before the new
 request is presented on ``l2_req_*`` may still find the old line; a lookup
 sampled at or after that edge does not.
@@ -421,12 +440,13 @@ back and what the core uses.
 
 ``FILL_DROPPED`` is held in the core domain, cleared by the core reset only
 or by a write of 1, and read through a synchroniser, so it survives an APB
-reset and reads 1 a few APB cycles after the first dropped beat. A write of 1
+reset and reads 1 within 6 APB cycles after the first dropped beat. A write of 1
 is carried to the core with the configuration word; the bit reads 0 once
 ``CONFIG_BUSY`` has fallen, unless another beat was dropped since.
 
 ``CONFIG_BUSY`` is 1 while a configuration transfer to the core is waiting or
-in progress.
+in progress. It need not read 1 on the first read after a write, because the
+transfer may already have ended.
 
 Configuration crossing
 ----------------------
@@ -441,8 +461,15 @@ crosses in a second transfer after the first one ends, so the core always ends
 with the last value written. A clear is applied once.
 
 The core holds the engine disabled from its reset until the first word
-arrives, and then uses ``ENABLE`` and ``DISTANCE`` from the word. A transfer
-takes about 3 APB cycles and 3 core cycles.
+arrives, and then uses ``ENABLE`` and ``DISTANCE`` from the word. The word
+reaches the core 13 to 15 ns after the write, and ``CONFIG_BUSY`` falls
+within 9 APB cycles of the write when no other transfer is waiting.
+
+Three cases follow from the handshake. A clear written just before an APB
+reset, whose transfer has not started, is lost, and ``FILL_DROPPED`` stays
+set. A beat dropped while a clear is crossing may or may not be cleared by
+it. After a core reset, ``CONFIG_BUSY`` can read 0 for up to 3 APB cycles
+before the core's request for the word is seen.
 
 Sustained operation and latencies
 ---------------------------------

@@ -1,0 +1,181 @@
+KATHAK-IPF design review
+========================
+
+The plan was given, together with the requirements, to reviewers who had no
+part in writing it. They worked concrete cases through it step by step,
+recomputed its budgets, and reported only the faults that they could show with
+a failing case. The plan was fixed before any design work started. A second
+review of the fixed plan found the last two cases (S1 and S2).
+
+Testbench runs are named by their plusarg (``+test=NAME``). The run names in
+the last column are provisional until the testbench's run list is final.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by (run names provisional)
+   * - R1
+     - Sequential 32-byte fetch blocks put every line in the queue twice.
+       Once fetch uses the prefetched lines, L1 sends about 0.5 tag writes a
+       cycle, and each takes a tag-copy cycle from the probes. Only half the
+       entries can then be probed, and fetch overtakes the scan pointer
+       within about 64 cycles.
+     - high
+     - Consecutive entries with the same line are scanned as one probe,
+       unless a flush comes between them.
+     - ``+test=workload``, with one tag write for each line taken from the
+       buffer
+   * - R2
+     - A credit held for every probe in flight kept about 3 of the 16 miss
+       entries idle, and at an L2 latency of 24 cycles the fill rate fell
+       below one beat a cycle.
+     - medium
+     - A 4-entry request queue sits between the filter and the miss table,
+       and the credit counts free entries plus free queue slots.
+     - ``+test=workload`` at an L2 latency of 24 cycles
+   * - R3
+     - The south input budget was stated as 536 ps, but 1176 - 35 - 640
+       leaves 501 ps before the port register's setup.
+     - low
+     - The figure is corrected. Port registers sit near the mean clock
+       arrival and near their pins.
+     - sign-off port timing at SS on the routed design
+   * - R4
+     - The buffer's slot flops, macro writes and macro reads are on three
+       differently gated paths. With all three on the lookup gate, fills
+       that land during a fetch stall mark their slots complete while the
+       macro writes get no clock, and a later lookup returns the previous
+       line's bytes with no error.
+     - high
+     - A gate's enable covers every write below it. The macros' ``wclk`` is on
+       the fill gate and ``rclk`` on the lookup gate, and the slot-state gate
+       opens on an allocation or a fill completion.
+     - ``+test=review``: lookups stalled for 200 cycles while fills land,
+       then every line checked, and a lookup with nothing in flight
+   * - R5
+     - With an asynchronous reset and a two-stage synchroniser, a lookup or
+       tag write in the first cycle after the reset ends is captured by a
+       register still held in reset, and fetch waits for a response that
+       never comes.
+     - high
+     - Both resets are synchronous, registered once at the port and timed as
+       inputs. A transfer in the cycle after the first edge that samples the
+       reset high is taken on every port.
+     - ``+test=reset_core``, ``+test=reset_apb``
+   * - R6
+     - With toggle synchronisers, a core reset alone reloads the
+       configuration after an odd number of APB writes and not after an even
+       number, so the engine can stay disabled while APB reads back
+       ``ENABLE`` = 1. An APB reset alone has the mirror fault.
+     - high
+     - After either reset the core runs with the values that APB reads back.
+       The core asks for the word when it leaves reset, and the APB side sends
+       its reset values once when it leaves its own.
+     - ``+test=reset_core``, ``+test=reset_apb``, each after one and after
+       two ``CONTROL`` writes
+   * - R7
+     - A fill beat that carries the ID of a freed miss entry is written into
+       the slot that the entry last held, which is complete, so fetch reads
+       corrupt bytes without an error. A repeated beat can leak an entry, and
+       after 16 leaks prefetching stops.
+     - high
+     - A beat is written only for an outstanding entry whose request has been
+       transferred and whose beat of that index has not arrived. Any other
+       beat is dropped and sets ``STATUS.FILL_DROPPED``.
+     - ``+test=review``: a fill for a free ID and a repeated beat, with every
+       complete slot and the status bit checked
+   * - R8
+     - At distance 16, with ``l2_req_ready`` held low, fetch returns move the
+       head past the stopped scan pointer. The modular difference then reads
+       60, and scanning stays blocked for 60 entries after ready rises.
+     - medium
+     - When a return moves the head past the scan pointer, the scan pointer
+       takes the head's value in the same cycle.
+     - ``+test=review``: the next request after ready rises is for the head's
+       line
+   * - R9
+     - A synchronous reset needs a clock edge, but in the idle state every
+       root and slot gate is closed. A core reset from idle then leaves
+       complete slots valid, and a lookup in the first cycle after it hits on
+       stale data. At power-up, random state can keep the gates shut through
+       the whole reset.
+     - high
+     - Every clock gate is open while its domain is in reset, and the idle
+       state is defined as out of reset.
+     - ``+test=reset_core`` (reset from idle, lookup in the first cycle
+       after), and the four-state reset simulation
+   * - R10
+     - The outline was sized from the first synthesis, whose flops are
+       ``DFFHQNx1``. Swapping about 7,000 of them for ``SDFHx1`` adds about
+       510 um2 and puts the placed utilisation at about 57%.
+     - medium
+     - The outline is sized with every flop counted as ``SDFHx1``.
+     - the floorplan check in CI, reading utilisation from the placed
+       database after the scan swap
+   * - R11
+     - On a 173 um edge, half an edge leaves 15 um for the tag row's channels
+       and 20 um for the buffer row's, under 4 um each. With rows cut back
+       2 um from every macro side, no channel holds a row, a read-data
+       register or a hold buffer.
+     - high
+     - The macro rows take most of their edges, and channel widths and
+       pairing are derived from the pin counts before the outline is fixed.
+     - the floorplan check in CI (channel widths and rows), and global-route
+       overflow
+   * - R12
+     - A unit-by-unit count gives 17,000 to 29,000 cells, and every 32
+       filter entries move it by 3,000 to 4,400, so no accepted
+       ``FILTER_DEPTH`` reaches the planned 48,000.
+     - medium
+     - A trial synthesis at 32, 64 and 96 counts cells per module. The depth
+       nearest 48,000 is taken and the planned size is corrected to the
+       measured count. Nothing is padded or cut.
+     - the Trial synthesis table of the specification
+   * - R13
+     - Gate by gate in RVT at SS, the filter check-and-insert at depth 96
+       and the tag stage take far longer than the plan's 500 and 450 ps, so
+       setup binds.
+     - high
+     - LVT is the first threshold, SLVT is kept for the compares within its
+       25% of cells, every stage is budgeted gate by gate, and the filter is
+       timed at placement at the chosen depth before RTL freeze.
+     - placed timing at SS with scan flops, clock gates, 5% OCV and
+       uncertainty
+   * - R14
+     - M6 and M8 both run east to west, so without M7 straps the grid below
+       M8 has no path to the supply pins. Over the tag row, the macros'
+       current (50.8 mA at 0.63 V) must also not run along the light M5
+       straps, which would drop about 63 mV over the macro height against a
+       limit of 18.9 mV.
+     - high
+     - M7 straps join M6 to M8, M6 crosses over the macros and joins their M5
+       grids, and the M8 pitch above the macro rows is sized for their
+       current. A drop analysis runs at the floorplan.
+     - grid and IR analysis at the floorplan with 4, 3 and 2 mW per macro,
+       then sign-off ``ir`` on each rail
+   * - S1
+     - A reset sweep of the tag copy, writing every way invalid over 256
+       cycles, would overwrite L1 tag writes taken in the first cycles after
+       the core reset. The copy would then miss lines that L1 holds, against
+       the rule that a transfer after reset is taken.
+     - medium
+     - There is no sweep. One set-initialised flop per set is cleared by the
+       reset, a probe of an uninitialised set misses, and the first write to
+       a set writes all eight ways, the addressed one valid.
+     - ``+test=review``: a tag write in the first cycles after reset, then
+       probes of the written line and of another line of that set
+   * - S2
+     - ``enq_flush`` sampled at the same edge as an enqueue had no defined
+       outcome, so the testbench and the RTL could each keep or drop the new
+       entry, and a later return of its ID could match or not.
+     - medium
+     - Settled in the interface. A flush removes the entries accepted at
+       earlier edges, the entry accepted at the same edge becomes the new
+       head, a return at the same edge is applied first, and a returned ID
+       that matches no entry is ignored.
+     - ``+test=review``, ``+test=ordering``

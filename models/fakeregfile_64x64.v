@@ -1,0 +1,41 @@
+module fakeregfile_64x64 (
+  wclk,
+  wen_in,
+  waddr_in,
+  wdata_in,
+  wmask_in,
+  rclk,
+  ren_in,
+  raddr_in,
+  rdata_out
+);
+
+  input         wclk;
+  input         wen_in;
+  input  [5:0]  waddr_in;
+  input  [63:0] wdata_in;
+  input  [63:0] wmask_in;
+  input         rclk;
+  input         ren_in;
+  input  [5:0]  raddr_in;
+  output [63:0] rdata_out;
+
+  reg [63:0] memory [0:63];
+  reg [63:0] read_word;
+
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // same address at the same edge reads the old word
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      read_word <= memory[raddr_in];
+    end
+  end
+
+  assign rdata_out = read_word;
+
+endmodule
