@@ -1,0 +1,53 @@
+export PROJECT_DIR := $(realpath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = kathak_ipf
+export DESIGN_NICKNAME = kathak_ipf
+export NUM_CORES = 4
+
+# design
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+ifneq ($(FILTER_DEPTH),)
+export VERILOG_TOP_PARAMS = FILTER_DEPTH $(FILTER_DEPTH)
+endif
+
+# macros
+SRAM_MASTERS = fakeram7_256x34 fakeregfile_64x64 fakeregfile_32x46
+export ADDITIONAL_LEFS = $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+export ADDITIONAL_LIBS = $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# libraries and corners
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+# The stock adder map (FAx1, HAxp5) is slow at SS, so ABC maps adders itself.
+export ADDER_MAP_FILE =
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
+export CORE_UTILIZATION_TARGET = 54
+export CORE_ASPECT = 1.5
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/flow_checks.tcl
