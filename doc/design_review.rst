@@ -7,8 +7,7 @@ recomputed its budgets, and reported only the faults that they could show with
 a failing case. The plan was fixed before any design work started. A second
 review of the fixed plan found the last two cases (S1 and S2).
 
-Testbench runs are named by their plusarg (``+test=NAME``). The run names in
-the last column are provisional until the testbench's run list is final.
+Testbench runs are named by their plusarg (``+test=NAME``).
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -18,7 +17,7 @@ the last column are provisional until the testbench's run list is final.
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Covered by (run names provisional)
+     - Covered by
    * - R1
      - Sequential 32-byte fetch blocks put every line in the queue twice.
        Once fetch uses the prefetched lines, L1 sends about 0.5 tag writes a
@@ -55,7 +54,7 @@ the last column are provisional until the testbench's run list is final.
      - A gate's enable covers every write below it. The macros' ``wclk`` is on
        the fill gate and ``rclk`` on the lookup gate, and the slot-state gate
        opens on an allocation or a fill completion.
-     - ``+test=review``: lookups stalled for 200 cycles while fills land,
+     - ``+test=review_fill``: lookups stalled for 200 cycles while fills land,
        then every line checked, and a lookup with nothing in flight
    * - R5
      - With an asynchronous reset and a two-stage synchroniser, a lookup or
@@ -87,7 +86,7 @@ the last column are provisional until the testbench's run list is final.
      - A beat is written only for an outstanding entry whose request has been
        transferred and whose beat of that index has not arrived. Any other
        beat is dropped and sets ``STATUS.FILL_DROPPED``.
-     - ``+test=review``: a fill for a free ID and a repeated beat, with every
+     - ``+test=review_fill``: a fill for a free ID and a repeated beat, with every
        complete slot and the status bit checked
    * - R8
      - At distance 16, with ``l2_req_ready`` held low, fetch returns move the
@@ -96,7 +95,7 @@ the last column are provisional until the testbench's run list is final.
      - medium
      - When a return moves the head past the scan pointer, the scan pointer
        takes the head's value in the same cycle.
-     - ``+test=review``: the next request after ready rises is for the head's
+     - ``+test=review_scan``: the next request after ready rises is for the head's
        line
    * - R9
      - A synchronous reset needs a clock edge, but in the idle state every
@@ -167,7 +166,7 @@ the last column are provisional until the testbench's run list is final.
      - There is no sweep. One set-initialised flop per set is cleared by the
        reset, a probe of an uninitialised set misses, and the first write to
        a set writes all eight ways, the addressed one valid.
-     - ``+test=review``: a tag write in the first cycles after reset, then
+     - ``+test=review_scan``: a tag write in the first cycles after reset, then
        probes of the written line and of another line of that set
    * - S2
      - ``enq_flush`` sampled at the same edge as an enqueue had no defined
@@ -178,4 +177,4 @@ the last column are provisional until the testbench's run list is final.
        earlier edges, the entry accepted at the same edge becomes the new
        head, a return at the same edge is applied first, and a returned ID
        that matches no entry is ignored.
-     - ``+test=review``, ``+test=ordering``
+     - ``+test=review_scan``, ``+test=ordering``

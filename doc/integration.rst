@@ -117,7 +117,7 @@ Supplies
 --------
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at the slow
-corner. Its supply pins are its M9 straps, 1.6 um wide at a pitch of 21.6 um
+corner. Its supply pins are its M9 straps, 1.6 um wide at a pitch of 10.8 um
 for each rail, and the top's grid connects to them from above.
 
 The static drop inside the block, from its M9 pins to any cell or macro, is

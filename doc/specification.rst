@@ -216,10 +216,9 @@ Configuration
 ``FILTER_DEPTH`` is the top's only parameter. It is set once, after the trial
 synthesis at 32, 64 and 96 entries, to the depth that brings the cell count
 nearest the planned 48,000. The count at each depth is recorded in `Trial
-synthesis`_. The RTL default is 96, because a unit-by-unit count gives only
-17,000 to 29,000 cells. No logic is added to reach a size and no function is
-cut. If the count is still far from 48,000 at 96, the planned size is
-corrected to the measured one.
+synthesis`_. Depth 96 comes nearest, at 32,299 cells, so ``FILTER_DEPTH`` is
+96 and the planned size is corrected to that measured count. No logic is
+added to reach a size and no function is cut.
 
 The enable, the prefetch distance and the sticky status bits are held in the
 APB domain and cross to the core as one word by a request and acknowledge
@@ -458,8 +457,8 @@ The block's supply pins are its M9 straps. Signals never use M8 or M9.
      - straps, crossing over the macros
    * - M7
      - north-south
-     - 0.544
-     - 10.8
+     - 0.288
+     - 5.4
      - straps joining M6 to M8
    * - M8
      - east-west
@@ -469,7 +468,7 @@ The block's supply pins are its M9 straps. Signals never use M8 or M9.
    * - M9
      - north-south
      - 1.6
-     - 21.6
+     - 10.8
      - mesh and supply pins
 
 M6 and M8 both run east to west, so they cross nowhere. The M7 straps are
@@ -1011,36 +1010,37 @@ the formula.
      - Core (um)
      - Die (um)
    * - 32
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
+     - 4,003
+     - 6,746
+     - 4,495
+     - 162.432 x 108.270
+     - 166.752 x 112.590
    * - 64
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
+     - 4,751
+     - 8,090
+     - 5,340
+     - 169.344 x 112.860
+     - 173.664 x 117.180
    * - 96
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
+     - 5,384
+     - 9,434
+     - 6,072
+     - 175.392 x 116.910
+     - 179.712 x 121.230
 
-A dash marks a figure not yet entered from the trial synthesis.
+The standard-cell area excludes the macros and counts each flop as synthesis
+mapped it. The run record of the trial synthesis gives the commands.
+
 
 Trial synthesis
 ~~~~~~~~~~~~~~~
 
 The trial synthesis runs the full RTL at each depth with the flow's synthesis
-settings and counts cells per module. Its run record gives the commands. A
-dash marks a figure not yet entered.
+settings and counts cells per module. Its run record gives the commands.
 
 .. list-table:: Cells per module at each depth (from the trial synthesis)
    :header-rows: 1
-   :widths: 10 9 9 9 9 9 9 9 9 9 9
+   :widths: 12 9 9 9 9 9 9 9 9 9
 
    * - ``FILTER_DEPTH``
      - top
@@ -1051,41 +1051,45 @@ dash marks a figure not yet entered.
      - buffer
      - APB
      - crossing
-     - other
      - total
    * - 32
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
+     - 1,118
+     - 3,196
+     - 2,880
+     - 3,446
+     - 3,692
+     - 10,850
+     - 17
+     - 101
+     - 25,300
    * - 64
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
+     - 1,150
+     - 3,368
+     - 2,880
+     - 6,911
+     - 3,762
+     - 11,093
+     - 17
+     - 101
+     - 29,282
    * - 96
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
+     - 1,182
+     - 3,250
+     - 2,880
+     - 10,165
+     - 3,744
+     - 10,960
+     - 17
+     - 101
+     - 32,299
+
+Counts are Yosys's, each unit with its submodules, and the tag copy, buffer
+and queue include their macros. Each 32 filter entries move the count by
+about 3,500 cells, nearly all of them in the filter. No depth in the accepted
+range of 32 to 96 comes near the 48,000 cells first planned, and no logic is
+added to reach a size. ``FILTER_DEPTH`` is therefore 96, the depth nearest
+48,000, and the planned size of the block is corrected to the measured 32,299
+cells.
 
 Static drop
 ~~~~~~~~~~~
@@ -1154,7 +1158,11 @@ alone would use almost the whole 18.9 mV before any standard cell draws
 current. M8 is therefore laid at 10.8 um, which leaves about 10 mV of the
 budget for the cells under and around the macro rows. The estimate is
 pessimistic in taking the macro density over whole bands, and the drop
-analysis at the floorplan decides. The top's drop from its bumps to the M9
+analysis at the floorplan decides. That analysis, on the grid of the table in
+`Power grid`_ with the 58 mW of macro power, reads 4.63 mV (0.73%) on VDD and
+5.54 mV (0.88%) on VSS. The M7 straps at 5.4 um rather than 10.8 um took most
+of the M7 term out, and the run record of the supply grid gives each variant
+tried. The top's drop from its bumps to the M9
 pins comes on top of this one.
 
 Sustained rate
