@@ -30,13 +30,13 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=reset_core", "+test=reset_apb",
                  "+test=review_fill", "+test=review_scan", "+test=ordering", "+test=config",
-                 "+test=random +seed=1", "+test=random +seed=2"]
+                 "+test=crossing", "+test=slots", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "model/ipf_model.py",
   "macros": ["fakeram7_256x34", "fakeregfile_64x64", "fakeregfile_32x46"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_probe_rate", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -352,7 +352,9 @@ lowest-numbered free entry and a prefetch-buffer slot, and is presented on
 ``l2_req_line`` with ``l2_req_id`` equal to the entry's index. Requests are
 presented in the order the filter let them through. ``l2_req_valid`` stays
 high, with line and ID unchanged, until an edge samples ``l2_req_ready``
-high.
+high. While ``l2_req_valid`` is low, ``l2_req_line`` and ``l2_req_id`` hold
+the values of the last request. After a core reset ``l2_req_id`` is 0, and
+``l2_req_line`` is undefined until the first request is presented.
 
 The uncontended request latency is 6 cycles: an entry accepted at edge 0 into
 an empty queue, with the engine enabled, no tag write and a miss everywhere,
@@ -400,8 +402,11 @@ A lookup sampled at edge ``e`` is answered after edge ``e + 3`` with
 the line of every complete slot. On a match, the lowest-numbered matching
 slot gives ``fetch_rsp_hit`` = 1, its error flag and the half that
 ``fetch_req_half`` selects. Otherwise ``fetch_rsp_hit``, ``fetch_rsp_error``
-and ``fetch_rsp_data`` are 0. A lookup does not change the buffer. The
-specification's limit on lookup latency is 5 cycles.
+and ``fetch_rsp_data`` are 0. While ``fetch_rsp_valid`` is low,
+``fetch_rsp_hit`` and ``fetch_rsp_error`` are 0 and ``fetch_rsp_data`` holds
+the data of the last response, which is 0 after a core reset and after a
+miss. A lookup does not change the buffer. The specification's limit on
+lookup latency is 5 cycles.
 
 A line becomes visible to lookups sampled 2 or more edges after the edge that
 accepted its last beat. A lookup sampled at that edge or the next one may hit

@@ -15,7 +15,10 @@ WAYS = 8
 LOOKUP_LATENCY = 3
 TAG_LEAD = 3
 VISIBLE_AFTER = 2
-SYNC_NS = 60.0
+DROP_APB_CYCLES = 6
+BUSY_APB_CYCLES = 9
+CORE_ASK_APB_CYCLES = 3
+WORD_MAX_NS = 15.0
 DISTANCE_RESET = 32
 ENABLE_RESET = 1
 
@@ -268,10 +271,10 @@ class IpfModel:
                 options.append(slot)
                 break
             complete = self.requests[old].complete
-            if complete is None or complete >= edge:
+            if complete is None or complete > edge:
                 continue
             options.append(slot)
-            if complete <= low - 1:
+            if complete <= low:
                 break
         worlds = []
         for slot in options:
@@ -361,6 +364,8 @@ class TraceChecker:
     def __init__(self, filter_depth=96, limit=50):
         self.model = IpfModel(filter_depth)
         self.period = None
+        self.apb_phase = None
+        self.apb_period = None
         self.limit = limit
         self.errors = []
         self.checked = 0
@@ -368,30 +373,51 @@ class TraceChecker:
         self.edge = 0
         self.rst_low = True
         self.rst_prev_low = True
-        self.low_edges = 0
-        self.armed = False
+        self.reset_edges = 0
+        self.judged = False
         self.ready_now = 0
         self.ready_prev = 0
+        self.ret_held = 0
         self.l2_ready = 0
         self.req_prev = None
         self.inputs = {}
         self.outputs = {}
         self.lookups = []
         self.rsp_expected = {}
+
+        # last traced values of the response and request outputs, and the
+        # values they must hold while their valid is low
+        self.seen_rsp = None
+        self.seen_req = None
+        self.held_rsp_data = None
+        self.held_req_line = None
+        self.held_req_id = None
+
         self.drops = []
-        self.clears = [(0.0, 0.0, 0.0)]
+        self.clear_start = 0.0
+        self.clear_applied = 0.0
+        self.clear_visible = 0
         self.clear_waiting = False
-        self.apb_reset_end = 0.0
+        self.clear_uncertain = False
+        self.settled = False
+        self.busy_deadline = None
+        self.reset_end_apb = 0
+        self.apb_reset_end = 0
         self.apb_low = True
         self.config = [(0.0, ENABLE_RESET, DISTANCE_RESET)]
         self.confirms = [0.0]
-        self.reset_start = 0.0
 
     def fail(self, text):
         self.errors.append("edge %d: %s" % (self.edge, text))
 
     def edge_time(self, edge):
         return (edge - 0.5) * self.period
+
+    def apb_index(self, at):
+        """APB rising edges at or before time at."""
+        if self.apb_period is None or at < self.apb_phase:
+            return 0
+        return int((at - self.apb_phase) // self.apb_period) + 1
 
     # trace input
 
@@ -405,6 +431,10 @@ class TraceChecker:
             self.transactions += 1
             if kind == "PERIOD":
                 self.period = float(parts[2])
+                continue
+            if kind == "APBCLOCK":
+                self.apb_phase = float(parts[2])
+                self.apb_period = float(parts[3])
                 continue
             if kind in ("APB", "APBRST"):
                 if pending is not None and self.edge_time(pending) <= float(parts[2]):
@@ -421,6 +451,13 @@ class TraceChecker:
             self.process_edge(pending)
         self.finish()
 
+    @staticmethod
+    def number(text, base=10):
+        try:
+            return int(text, base)
+        except ValueError:
+            return None
+
     def collect(self, kind, fields):
         if kind == "RST":
             self.inputs["rst"] = int(fields[0])
@@ -430,8 +467,12 @@ class TraceChecker:
             self.outputs["rdy"] = int(fields[0])
         elif kind == "REQ":
             self.outputs["req"] = (int(fields[0], 16), int(fields[1]))
+        elif kind == "REQIDLE":
+            self.outputs["reqidle"] = (self.number(fields[0], 16), self.number(fields[1]))
         elif kind == "RSP":
             self.outputs["rsp"] = (int(fields[0]), int(fields[1]), int(fields[2], 16))
+        elif kind == "RSPIDLE":
+            self.outputs["rspidle"] = (self.number(fields[0]), self.number(fields[1]), self.number(fields[2], 16))
         elif kind == "ENQ":
             self.inputs["enq"] = (int(fields[0], 16), int(fields[1]))
         elif kind == "FLUSH":
@@ -450,7 +491,7 @@ class TraceChecker:
     # one core edge
 
     def process_edge(self, edge):
-        # an edge with no trace line sampled nothing and kept every output low
+        # an edge with no trace line sampled nothing and changed no output
         while self.edge < edge - 1:
             self.edge += 1
             self.step({}, {})
@@ -471,44 +512,88 @@ class TraceChecker:
             self.ready_now = outputs["rdy"]
         req = outputs.get("req")
         rsp = outputs.get("rsp")
+        if req is not None:
+            self.seen_req = req
+        elif "reqidle" in outputs:
+            self.seen_req = outputs["reqidle"]
+        if rsp is not None:
+            self.seen_rsp = rsp
+        elif "rspidle" in outputs:
+            self.seen_rsp = outputs["rspidle"]
 
         if rst_low:
-            if not self.rst_prev_low:
-                self.reset_start = self.edge_time(edge)
-                self.clears.append((self.reset_start, FAR, FAR))
-            self.low_edges += 1
+            self.reset_edges += 1
+            if self.reset_edges == 1:
+                self.core_reset_start(self.edge_time(edge))
+            ready_before = 1 if model.ready() else 0
             model.reset_core(edge)
-            self.drops = [d for d in self.drops if d > self.edge_time(edge)]
+            self.held_req_line = None
+            self.ret_held = 0
+            self.drops = [d for d in self.drops if d[0] > self.edge_time(edge)]
             for lookup in self.lookups:
                 if lookup["at"] + LOOKUP_LATENCY >= edge:
                     lookup["skip"] = True
-            if self.armed:
+
+            # the reset register acts one edge late
+            if self.reset_edges == 1:
+                self.checked += 1
+                if self.judged and self.ready_now not in (0, ready_before):
+                    self.fail("enq_ready %d after the first edge of core reset" % self.ready_now)
+                if rsp is not None:
+                    self.held_rsp_data = rsp[2]
+            else:
+                self.reset_acted()
                 self.checked += 1
                 if self.ready_now or req is not None or rsp is not None:
                     self.fail("outputs during core reset: enq_ready %d request %s response %s"
                               % (self.ready_now, req is not None, rsp is not None))
-            if self.low_edges >= 2:
-                self.armed = True
+                self.check_idle(req, rsp)
         elif self.rst_prev_low:
             model.epoch_end = edge
-            end = self.edge_time(edge)
-            start = self.clears[-1][0]
-            self.clears[-1] = (start, end, end + SYNC_NS)
-            if self.armed:
-                self.checked += 1
-                if not self.ready_now or req is not None or rsp is not None:
-                    self.fail("outputs at the end of core reset")
+            self.core_reset_end(self.edge_time(edge))
+            if self.reset_edges == 1:
+                self.reset_acted()
+            self.reset_edges = 0
+            self.checked += 1
+            if not self.ready_now or req is not None or rsp is not None:
+                self.fail("outputs at the end of core reset")
+            self.check_idle(req, rsp)
         else:
             self.transfers(inputs)
-            self.check_outputs(req, rsp)
+            if self.judged:
+                self.check_outputs(req, rsp)
 
         self.rst_prev_low = rst_low
         self.ready_prev = self.ready_now
         self.req_prev = req
 
+    def reset_acted(self):
+        self.judged = True
+        self.held_rsp_data = 0
+        self.held_req_id = 0
+
+    def check_idle(self, req, rsp):
+        if rsp is None and self.seen_rsp is not None:
+            hit, error, data = self.seen_rsp
+            self.checked += 1
+            if hit != 0 or error != 0 or (self.held_rsp_data is not None and data != self.held_rsp_data):
+                self.fail("fetch_rsp_valid low with hit %s error %s data %s, data held %s"
+                          % (hit, error, "%x" % data if data is not None else "x",
+                             "%x" % self.held_rsp_data if self.held_rsp_data is not None else "unknown"))
+        if req is None and self.seen_req is not None:
+            line, ident = self.seen_req
+            self.checked += 1
+            if (self.held_req_id is not None and ident != self.held_req_id) or \
+               (self.held_req_line is not None and line != self.held_req_line):
+                self.fail("l2_req_valid low with line %s id %s, held line %s id %s"
+                          % ("%010x" % line if line is not None else "x", ident,
+                             "%010x" % self.held_req_line if self.held_req_line is not None else "unknown",
+                             self.held_req_id))
+
     def transfers(self, inputs):
         model = self.model
         edge = self.edge
+        self.ret_held = 0
 
         if self.req_prev is not None and self.l2_ready:
             if model.current is None or model.requests[model.current].transfer is not None:
@@ -519,7 +604,8 @@ class TraceChecker:
         if "fill" in inputs:
             ident, beat, error, data = inputs["fill"]
             if not model.fill(edge, ident, beat, error, data):
-                self.drops.append(self.edge_time(edge))
+                at = self.edge_time(edge)
+                self.drops.append((at, self.apb_index(at)))
 
         model.tag_catch_up(edge)
         if "tagw" in inputs:
@@ -527,10 +613,13 @@ class TraceChecker:
             model.tag_write(edge, set_index, way, tag)
         distance = self.max_distance(self.edge_time(edge))
         if "ret" in inputs:
+            before = len(model.queue)
             model.ret(edge, inputs["ret"])
-            model.mark_in_range(edge, distance)
+            self.ret_held = before - len(model.queue)
+            model.mark_in_range(edge + 1, distance)
         if inputs.get("flush"):
             model.flush(edge)
+            self.ret_held = 0
         if "enq" in inputs and self.ready_prev:
             line, ident = inputs["enq"]
             model.enqueue(edge, line, ident)
@@ -544,9 +633,12 @@ class TraceChecker:
         model = self.model
         edge = self.edge
 
+        # entries removed by a return count until the next edge
         self.checked += 1
-        if self.ready_now != (1 if model.ready() else 0):
-            self.fail("enq_ready %d with %d entries" % (self.ready_now, len(model.queue)))
+        ready = 1 if len(model.queue) + self.ret_held < QUEUE_DEPTH else 0
+        if self.ready_now != ready:
+            self.fail("enq_ready %d with %d entries and %d returned at this edge"
+                      % (self.ready_now, len(model.queue), self.ret_held))
 
         self.checked += 1
         held = self.req_prev is not None and not self.l2_ready
@@ -555,6 +647,8 @@ class TraceChecker:
                 self.fail("request %s changed to %s before it was taken" % (self.fmt(self.req_prev), self.fmt(req)))
         elif req is not None:
             self.new_request(req)
+        if req is not None:
+            self.held_req_line, self.held_req_id = req
 
         index = self.rsp_expected.pop(edge, None)
         self.checked += 1
@@ -566,6 +660,9 @@ class TraceChecker:
                 self.lookups[index]["rsp"] = rsp
         elif index is None and rsp is not None:
             self.fail("response with no lookup three edges before")
+        if rsp is not None:
+            self.held_rsp_data = rsp[2]
+        self.check_idle(req, rsp)
 
     @staticmethod
     def fmt(req):
@@ -606,7 +703,32 @@ class TraceChecker:
                 largest = max(largest, distance)
         return largest
 
-    # APB side
+    # configuration crossing and status
+
+    def core_reset_start(self, at):
+        self.clear_start = at
+        self.clear_applied = FAR
+        self.clear_visible = 1 << 30
+        self.settled = False
+        self.busy_deadline = None
+
+    def core_reset_end(self, at):
+        self.reset_end_apb = self.apb_index(at)
+        if not self.clear_waiting:
+            self.clear_applied = at
+        self.clear_visible = self.reset_end_apb + DROP_APB_CYCLES
+
+    def start_transfer(self, done, done_ns, clear):
+        if self.settled:
+            self.busy_deadline = done + BUSY_APB_CYCLES
+            self.confirms.append(done_ns + WORD_MAX_NS)
+            self.confirms.sort()
+            if clear:
+                self.clear_applied = done_ns + WORD_MAX_NS
+                self.clear_visible = self.busy_deadline
+        else:
+            self.busy_deadline = None
+        self.settled = False
 
     def apb_event(self, kind, fields):
         model = self.model
@@ -617,11 +739,18 @@ class TraceChecker:
                 model.apb_reset()
                 self.config.append((at, ENABLE_RESET, DISTANCE_RESET))
                 model.mark_in_range(self.edge, DISTANCE_RESET)
+                self.settled = False
+                self.busy_deadline = None
+                if self.clear_waiting:
+                    self.clear_uncertain = True
+                    self.clear_visible = 1 << 30
             else:
-                self.apb_reset_end = at
+                self.apb_reset_end = self.apb_index(at)
             self.apb_low = low
             return
         write, addr, wdata, rdata, slverr = int(fields[1]), int(fields[2], 16), int(fields[3], 16), int(fields[4], 16), int(fields[5])
+        done = self.apb_index(at) + 1
+        done_ns = at + self.apb_period / 2.0
         word = addr >> 2
         mapped = word in (0, 1)
         self.checked += 1
@@ -632,32 +761,49 @@ class TraceChecker:
                 model.write_control(wdata)
                 self.config.append((at, model.reg_enable, model.reg_distance))
                 model.mark_in_range(self.edge, self.max_distance(at))
+                self.start_transfer(done, done_ns, False)
             elif word == 1 and wdata & 1:
-                self.clears.append((at, FAR, FAR))
+                self.clear_start = at
+                self.clear_applied = FAR
+                self.clear_visible = 1 << 30
                 self.clear_waiting = True
+                self.clear_uncertain = False
+                self.start_transfer(done, done_ns, True)
             return
         if not mapped and rdata != 0:
             self.fail("read of unmapped %03x returned %08x" % (addr, rdata))
         if word == 0 and rdata != model.control_word():
             self.fail("CONTROL read %08x, expected %08x" % (rdata, model.control_word()))
         if word == 1:
-            self.status_read(at, rdata)
+            self.status_read(at, done, rdata)
 
-    def status_read(self, at, rdata):
+    def status_read(self, at, done, rdata):
         if rdata >> 2:
             self.fail("STATUS reserved bits read %08x" % rdata)
         busy = (rdata >> 1) & 1
         dropped = rdata & 1
-        if not busy:
+        self.checked += 1
+        if self.busy_deadline is not None and done >= self.busy_deadline and busy:
+            self.fail("CONFIG_BUSY reads 1 at %.3f ns, %d APB cycles after the write"
+                      % (at, done - self.busy_deadline + BUSY_APB_CYCLES))
+
+        # just after a core reset the core's request may not be seen yet
+        core_asked = not self.rst_low and done > self.reset_end_apb + CORE_ASK_APB_CYCLES
+        if not busy and core_asked:
+            self.settled = True
+            self.busy_deadline = None
             self.confirms.append(at)
+            self.confirms.sort()
             if self.clear_waiting:
-                start = self.clears[-1][0]
-                self.clears[-1] = (start, at, at)
                 self.clear_waiting = False
-        start, applied, visible = max((c for c in self.clears if c[0] <= at), key=lambda c: c[0])
-        drops = [d for d in self.drops if d <= at]
-        must_clear = at >= visible and not any(d > start for d in drops)
-        must_set = at >= self.apb_reset_end + SYNC_NS and any(applied < d <= at - SYNC_NS for d in drops)
+                self.clear_applied = min(self.clear_applied, at)
+                if not self.clear_uncertain:
+                    self.clear_visible = min(self.clear_visible, done)
+
+        drops = [d for d in self.drops if d[0] <= at]
+        must_clear = done >= self.clear_visible and not any(d[0] > self.clear_start for d in drops)
+        must_set = done >= self.apb_reset_end + DROP_APB_CYCLES and \
+            any(d[0] > self.clear_applied and d[1] + DROP_APB_CYCLES <= done for d in drops)
         self.checked += 1
         if must_set and not dropped:
             self.fail("FILL_DROPPED reads 0 at %.3f ns after a dropped beat" % at)

@@ -51,6 +51,8 @@ def check(lines, name, filter_depth):
         checker.errors.append("empty trace")
     if checker.period is None:
         checker.errors.append("trace has no clock period")
+    if checker.apb_period is None:
+        checker.errors.append("trace has no APB clock")
     if checker.errors:
         verdict = "FAIL"
     print("%-22s %7d transactions, %7d checks, %3d disagreements: %s"
@@ -102,6 +104,23 @@ def main():
         if checker.errors or not bench_pass:
             failed += 1
     print("%d runs, %d transactions checked against the model, %d runs failed" % (len(runs), total, failed))
+
+    # each corrupted trace must be rejected, or the checker has gone blind
+    cases = os.path.join(ROOT, "tests", "cases")
+    names = sorted(name for name in os.listdir(cases) if name.endswith(".trace"))
+    if not names:
+        print("no corrupted traces in tests/cases")
+        failed += 1
+    for name in names:
+        with open(os.path.join(cases, name)) as handle:
+            lines = handle.readlines()
+        checker = TraceChecker(args.filter_depth)
+        checker.feed(lines)
+        if checker.errors:
+            print("%-30s rejected as it must be (%d disagreements)" % (name, len(checker.errors)))
+        else:
+            print("%-30s accepted, but it was corrupted on purpose" % name)
+            failed += 1
     sys.exit(1 if failed else 0)
 
 
