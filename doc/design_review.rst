@@ -178,3 +178,64 @@ Testbench runs are named by their plusarg (``+test=NAME``).
        head, a return at the same edge is applied first, and a returned ID
        that matches no entry is ignored.
      - ``+test=review_scan``, ``+test=ordering``
+
+Findings while deriving the budgets
+-----------------------------------
+
+Working the budgets of the specification through gate by gate gave five
+more findings against the plan. They change no function, and each has a run
+or check that shows it.
+
+.. list-table:: Budget findings
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - The filter's write enable ends at the enable pin of each entry's
+       clock gate, not at a flop. The gate's enable setup and its lead over
+       its own flops add about 220 ps to the plan's 1,020 ps, so depth 96 in
+       RVT misses the period.
+     - high
+     - LVT first, SLVT allowed for the compare. Timed at placement: the
+       filter has more than 58.8 ps of slack on every endpoint.
+     - placed timing at SS, ``runs/placed_timing.rst``
+   * - B2
+     - The plan's tag-row current of 45.7 mA is taken at 0.70 V. At the
+       block's 0.63 V it is 50.8 mA, so the M5-only drop of review row R14
+       is 3.35% and not 2.7%.
+     - medium
+     - None needed beyond R14's fix: M6 crosses the macros every 5.4 um and
+       the M5 macro grid then drops about 0.25 mV.
+     - grid and IR analysis at the floorplan
+   * - B3
+     - M8 at the M9 pitch of 21.6 um leaves 15.4 mV of macro drop under the
+       tag row and 18.5 mV under the buffer row, against 18.9 mV, with
+       nothing left for the cells.
+     - high
+     - M7 straps at 5.4 um and M8 and M9 at 10.8 um. The floorplan analysis
+       reads 0.73% on VDD and 0.88% on VSS with the macro power.
+     - ``runs/floorplan_grid.rst``
+   * - B4
+     - Every macro input needs 50 ps of hold. If a macro's clock lags its
+       launching flops by 40 ps, each of about 1,000 inputs needs up to six
+       buffers, close to the whole 10% hold-buffer allowance.
+     - medium
+     - The macro clock pins hang on the register tree of the flops that
+       they talk to, so they do not lag.
+     - clock report and hold-buffer area after the tree
+   * - B5
+     - At the sustained rate a line becomes visible about 34 cycles after
+       its enqueue at an L2 latency of 24, while fetch reaches an entry at
+       most about 32 cycles after its enqueue, because the queue holds 32.
+       Prefetch is therefore timely only up to an L2 latency of about 22.
+     - low
+     - None: the rate goals hold, and the queue depth is the specification's.
+       The tag port is also fully used in that workload (0.5 probes and 0.5
+       tag writes a cycle), which the merge of same-line entries makes
+       possible.
+     - ``+test=workload``
