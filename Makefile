@@ -12,7 +12,8 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK) FLOW_VARIANT=$(RUN) DONT_USE_CELLS="$(DONT_USE)" \
 	$(if $(FILTER_DEPTH),FILTER_DEPTH=$(FILTER_DEPTH))
 
-.PHONY: ci synth outline floorplan place ci-flow check-floorplan check-floorplan-fails check-flow-fails
+.PHONY: ci synth outline floorplan place cts route final signoff ci-flow check-floorplan check-floorplan-fails \
+	check-flow-fails check-chains-fails scan-shift scan-shift-fails layout-picture
 
 SIGNOFF = signoff run signoff/kathak_ipf.toml
 
@@ -20,7 +21,7 @@ SIGNOFF = signoff run signoff/kathak_ipf.toml
 # model against the bench, the flow through global placement and the early
 # constraint check on the placed database.
 ci:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci_function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 	python3 scripts/model_check.py
 	$(MAKE) ci-flow
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci_early
@@ -66,3 +67,47 @@ check-flow-fails:
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/flow_checks.tcl RUN_LOG_NAME_STEM=check_flow_fails \
 		FLOW_SDC_FILE=$(CURDIR)/build/check_flow/unmatched.sdc > build/check_flow/unmatched.log 2>&1
 	grep "flow check: constraints: .*enq_retry" build/check_flow/unmatched.log
+
+check-chains-fails:
+	mkdir -p build/check_floorplan
+	BROKEN_INPUT=$(RESULTS)/3_3_place_gp.odb BROKEN_OUTPUT=build/check_floorplan/broken_chain.odb \
+		openroad -exit -no_init flow/break_chain.tcl
+	! openroad -python -exit scripts/check_floorplan.py build/check_floorplan/broken_chain.odb flow/config.mk \
+		> build/check_floorplan/broken_chain.log
+	grep "FAIL chain 3 forks or breaks" build/check_floorplan/broken_chain.log
+
+cts: place
+	$(ORFS) cts
+
+# Detailed routing starts only from a global route without overflow.
+route: cts
+	$(ORFS) grt
+	grep -E "^Total .* 0 / +0 / +0$$" $(WORK)/logs/asap7/kathak_ipf/$(RUN)/5_1_grt.log
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+scan-shift: final
+	scripts/scan_shift_sim $(RESULTS)/6_final.v build/scan_shift
+
+# The first SI in a copy of the netlist reads the scan enable, which breaks
+# its chain.
+scan-shift-fails: final
+	mkdir -p build/scan_shift_fails
+	sed '0,/\.SI([^)]*)/s//.SI(scan_enable)/' $(RESULTS)/6_final.v > build/scan_shift_fails/broken.v
+	! scripts/scan_shift_sim build/scan_shift_fails/broken.v build/scan_shift_fails > build/scan_shift_fails/run.log
+	grep "FAIL chain" build/scan_shift_fails/run.log
+
+layout-picture: final
+	klayout -zz -rd gds=$(RESULTS)/6_final.gds -rd png=runs/layout.png -r flow/layout_picture.py
+
+# The whole sign-off, then the project's own checks of the targets that it
+# does not measure; the target fails if either does.
+signoff: final scan-shift layout-picture
+	$(SIGNOFF) -j 8 --out build/signoff/full; \
+	status=$$?; \
+	$(MAKE) -k check-clock check-vt check-hold-buffers check-idle-power check-reset-x; \
+	test $$status -eq 0 -a $$? -eq 0
+
+include scripts/checks.mk

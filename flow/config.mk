@@ -4,7 +4,7 @@ export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
 export PLATFORM = asap7
 export DESIGN_NAME = kathak_ipf
 export DESIGN_NICKNAME = kathak_ipf
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # design
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
@@ -50,4 +50,19 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/flow_checks.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
+
+# clock tree
+# The tree step unsets SDC_FILE, and its last hook reads the SDC again.
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+
+# routing and final report
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_pre.tcl
+# Hold repair after global routing stalls as it did after the tree, without
+# the cap that the tree's own repair sets.
+export SKIP_INCREMENTAL_REPAIR = 1

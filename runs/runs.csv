@@ -7,3 +7,11 @@ trial_32,32,2_1 outline,,,,not run,not run,,,25300,trial_synthesis.rst
 trial_64,64,2_1 outline,,,,not run,not run,,,29282,trial_synthesis.rst
 trial_96,96,2_1 outline,,,,not run,not run,,,32299,trial_synthesis.rst
 base,96,3_5 detailed placement,48.0,0.0,-19.1,not run,not run,11225,55,37966,placed_timing.rst
+stitch_tie_env,96,3_3 global placement (scan stitch hook),,,,not run,not run,,,,scan_chains.rst
+stitched,96,3_5 detailed placement,,,,not run,not run,11200,55,,scan_chains.rst
+cts_uncapped,96,4_1 tree (hold repair stopped by hand),,,-146.5,not run,not run,,,,clock_tree.rst
+cts_capped,96,4_1 tree (RSZ-0060),,,-146.0,not run,not run,,,,clock_tree.rst
+cts,96,4_1 tree,14.5,0.0,-146.0,not run,not run,,,,clock_tree.rst
+grt_enable_unbuffered,96,5_1 global route (stopped by hand),,,,not reached,not run,11548,56,,routing.rst
+grt,96,5_1 global route,14.5,0.0,-111.1,0,not run,11782,57,,routing.rst
+drt_first_pass,96,5_2 detailed route (first pass only),,,,0,14414,11782,57,,routing.rst

@@ -8,6 +8,8 @@ import tomllib
 import odb
 
 TOLERANCE_UM = 0.05
+CHAIN_COUNT = 8
+SYNCHRONISER_FIRST = re.compile(r"sync.*/sync_first_stage")
 EXPECTED_MACROS = {"fakeram7_256x34": 8, "fakeregfile_64x64": 8, "fakeregfile_32x46": 1}
 PORT_SIDES = [
     (r"enq_|ret_", "west"),
@@ -41,6 +43,70 @@ class Check:
 
 def microns(value, dbu):
     return value / dbu
+
+
+def is_buffer(master):
+    return re.match(r"(BUF|INV|HB)", master.getName()) is not None
+
+
+def scan_successors(net):
+    """Scan inputs and scan ports that a net reaches through buffers and inverters."""
+    found = []
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current is None or current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        for bterm in current.getBTerms():
+            if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
+                found.append(("port", bterm.getName()))
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            pin = iterm.getMTerm().getName()
+            if is_buffer(master):
+                pending.extend(out.getNet() for out in inst.getITerms() if out.isOutputSignal())
+            elif master.getName().startswith("SDF") and pin == "SI":
+                found.append(("flop", inst))
+            elif master.getName().startswith("DLL") and pin == "D":
+                found.append(("latch", inst))
+    return found
+
+
+def trace_chains(block, check):
+    """Follows each chain from scan_in[i] to its scan_out port; returns (flops, last flop) per chain."""
+    chains = []
+    for index in range(CHAIN_COUNT):
+        bterm = block.findBTerm(f"scan_in[{index}]")
+        if bterm is None or bterm.getNet() is None:
+            check.expect(False, f"scan_in[{index}] is missing or unconnected")
+            continue
+        net, length, last, visited = bterm.getNet(), 0, "", set()
+        while True:
+            successors = scan_successors(net)
+            if len(successors) != 1:
+                check.expect(False, f"chain {index} forks or breaks after {length} flops at {last or 'its input'}: {len(successors)} scan loads")
+                break
+            kind, item = successors[0]
+            if kind == "port":
+                check.expect(item == f"scan_out[{index}]", f"chain {index} ends at {item}")
+                break
+            if item.getName() in visited:
+                check.expect(False, f"chain {index} loops at {item.getName()}")
+                break
+            visited.add(item.getName())
+            if kind == "flop":
+                length += 1
+                last = item.getName()
+                net = item.findITerm("QN").getNet()
+            else:
+                net = item.findITerm("Q").getNet()
+        chains.append((length, last))
+    return chains
 
 
 def main():
@@ -107,7 +173,14 @@ def main():
     check.report(f"{flops['scan']} scan flops, {len(flops['plain'])} other flops")
     check.expect(flops["scan"] > 0 and not flops["plain"],
                  f"flops without scan: {flops['plain'][:5]}")
-    check.report("chains: not stitched yet, so their count and lengths are not checked")
+    chains = trace_chains(block, check)
+    lengths = [length for length, _ in chains]
+    check.report(f"{len(chains)} scan chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops")
+    check.expect(len(chains) == CHAIN_COUNT, f"{len(chains)} scan chains, expected {CHAIN_COUNT}")
+    check.expect(lengths and max(lengths) - min(lengths) <= 1, f"chain lengths {lengths} differ by more than one flop")
+    check.expect(sum(lengths) == flops["scan"], f"the chains hold {sum(lengths)} of {flops['scan']} scan flops")
+    for index, (_, last) in enumerate(chains):
+        check.expect(not SYNCHRONISER_FIRST.search(last), f"chain {index} ends on the synchroniser stage {last}")
 
     # macros: count, orientation, inside the core, apart
     by_master = {}

@@ -1,0 +1,84 @@
+set block [ord::get_db_block]
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# nets of the tree below a root net, through the buffers that the tree added
+proc tree_nets {root} {
+    set nets [list $root]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} { lappend nets $output }
+        }
+    }
+    return $nets
+}
+
+# SRAM clock pins back on the register tree
+# Each pin joins the leaf net of its own clock whose driver is nearest, so it
+# sees the latency of the flops around it.
+foreach entry $::sram_clock_pins {
+    lassign $entry inst_name pin_name driver_name driver_pin
+    set driver [$block findInst $driver_name]
+    if {$driver eq "NULL"} { error "clock tree: the driver $driver_name of $inst_name/$pin_name is gone" }
+    set root [[$driver findITerm $driver_pin] getNet]
+    if {$root eq "NULL"} { error "clock tree: $driver_name/$driver_pin drives no net" }
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [pin_centre $iterm] x y
+    set best ""
+    set best_distance 0
+    foreach net [tree_nets $root] {
+        set has_flops 0
+        set driver ""
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} { set driver $load }
+            if {[string match SDF* [[[$load getInst] getMaster] getName]]} { set has_flops 1 }
+        }
+        if {!$has_flops || $driver eq ""} continue
+        lassign [pin_centre $driver] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "clock tree: no register leaf under [$root getName] for $inst_name/$pin_name" }
+    $iterm connect $best
+    puts [format "clock tree: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# constraints with the built tree
+# Port budgets follow the mean clock arrival only once the tree is propagated.
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+
+# The flow leaves scan_en free so that the shift paths get hold repair as
+# well. The enable itself settles long before a shift edge and is not timed.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# Hold repair stalled at about 2,800 buffers in the first run and then added
+# buffers for no gain, so its buffers are capped at 6% of the instances. The
+# cap ends the repair with RSZ-0060, and what is left stands in the reports.
+# The margins are given here, since the floorplan's own repair would read
+# them from the environment too.
+estimate_parasitics -placement
+repair_timing_helper -setup -setup_margin 10 -hold_margin 15
+if {[catch {repair_timing_helper -hold -setup_margin 10 -hold_margin 15 -max_buffer_percent 6} message]} {
+    puts "clock tree: hold repair stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns

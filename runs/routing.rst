@@ -1,0 +1,94 @@
+First routing
+=============
+
+The tree's database was routed globally on M2 to M7 with the platform's
+layer adjustments. The first global route was stopped, because the scan
+enable still went to every flop and clock gate as one net::
+
+    [WARNING GRT-0281] Net scan_enable has a large fanout of 9631 terminals.
+
+Placement repair had skipped it, since the placement SDC holds ``scan_en`` by
+case analysis. ``flow/global_route_pre.tcl`` now runs ``repair_design`` after
+the tree, where the flow's SDC leaves the enable free, and it buffered the net
+(RSZ-0038, 144 buffers in one net). The global route then had no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              413323        127430           30.83%             0 /  0 /  0
+    M3              576707        169433           29.38%             0 /  0 /  0
+    M4              445282         98601           22.14%             0 /  0 /  0
+    M5              456285         42052            9.22%             0 /  0 /  0
+    M6              355526         27306            7.68%             0 /  0 /  0
+    M7              355017          1913            0.54%             0 /  0 /  0
+    Total          2602140        466735           17.94%             0 /  0 /  0
+
+Timing after global routing, as the flow reports it with global-route
+parasitics, both corners in one session and ``scan_en`` free, with no repair
+at this stage (``SKIP_INCREMENTAL_REPAIR``)::
+
+    setup WNS -19.3 ps, TNS -133.4 ps
+    hold WNS -141.3 ps, TNS -23,460 ps
+    clock skew 490 ps (setup), 352 ps (hold)
+
+The same database timed one corner at a session with the function-mode SDC
+(``scan_en`` held at 0) and parasitics estimated from placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Corner
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - hold TNS (ps)
+   * - SS
+     - 14.5
+     - 0.0
+     - -146.0
+     - -12,908
+   * - FF
+     - 272.7
+     - 0.0
+     - -111.1
+     - -23,998
+
+Detailed routing
+----------------
+
+The first pass of the detailed router took 38 minutes on eight threads and
+left 14,414 markers, most of them on M2::
+
+    [INFO DRT-0199]   Number of violations = 14414.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Recheck             18   3505      0   2187      0    466      0     29      0      1
+    Short                0   1378     59    263      4    132      6     31      0      1
+    eolKeepOut           0   3387      0    423      0    208      0     24      0      0
+
+The second pass ran at about the same speed, so the route did not reach its
+end, the fill or the GDS in this run, and no sign-off of the layout was made.
+Global routing leaves M5 to M7 under 10% used while M2 and M3 carry 30%. A
+larger layer adjustment on M2 and M3 (set in ``PRE_GLOBAL_ROUTE_TCL``) should
+move wires up and shorten detailed routing, and is the next change to try.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - enable unbuffered
+     - enable buffered
+   * - global route overflow
+     - not reached
+     - 0
+   * - setup WNS, worst corner (ps)
+     - not reached
+     - -19.3
+   * - hold WNS, worst corner (ps)
+     - not reached
+     - -141.3
+   * - detailed route markers after the first pass
+     - not reached
+     - 14,414
+   * - design area (um2)
+     - 11,548
+     - 11,782
