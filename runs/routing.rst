@@ -64,8 +64,12 @@ left 14,414 markers, most of them on M2::
     Short                0   1378     59    263      4    132      6     31      0      1
     eolKeepOut           0   3387      0    423      0    208      0     24      0      0
 
-The second pass ran at about the same speed, so the route did not reach its
-end, the fill or the GDS in this run, and no sign-off of the layout was made.
+The second pass took another 50 minutes and left 1,704 markers::
+
+    [INFO DRT-0199]   Number of violations = 1704.
+
+The route had not reached its end, the fill or the GDS when this record was
+written, and no sign-off of the layout was made.
 Global routing leaves M5 to M7 under 10% used while M2 and M3 carry 30%. A
 larger layer adjustment on M2 and M3 (set in ``PRE_GLOBAL_ROUTE_TCL``) should
 move wires up and shorten detailed routing, and is the next change to try.
@@ -89,6 +93,9 @@ move wires up and shorten detailed routing, and is the next change to try.
    * - detailed route markers after the first pass
      - not reached
      - 14,414
+   * - detailed route markers after the second pass
+     - not reached
+     - 1,704
    * - design area (um2)
      - 11,548
      - 11,782

@@ -14,4 +14,5 @@ cts_capped,96,4_1 tree (RSZ-0060),,,-146.0,not run,not run,,,,clock_tree.rst
 cts,96,4_1 tree,14.5,0.0,-146.0,not run,not run,,,,clock_tree.rst
 grt_enable_unbuffered,96,5_1 global route (stopped by hand),,,,not reached,not run,11548,56,,routing.rst
 grt,96,5_1 global route,14.5,0.0,-111.1,0,not run,11782,57,,routing.rst
-drt_first_pass,96,5_2 detailed route (first pass only),,,,0,14414,11782,57,,routing.rst
+drt_first_pass,96,5_2 detailed route (first pass),,,,0,14414,11782,57,,routing.rst
+drt_second_pass,96,5_2 detailed route (second pass),,,,0,1704,11782,57,,routing.rst

@@ -48,7 +48,7 @@ Targets and measured results
 | Scan | eight chains of near-equal length | 8 chains of 1,179 to 1,180 flops; shift simulation passes on the placed netlist | `runs/scan_chains.rst`, commit 450623d |
 | Four-state reset | no control output unknown after reset | RTL passes; placed netlist fails on `scan_out` | `runs/own_checks.rst` |
 | Global route overflow | 0 | 0 | `runs/routing.rst`, commit 450623d |
-| Detailed route | no violation | 14,414 markers after the first pass, not finished | `runs/routing.rst`, commit 450623d |
+| Detailed route | no violation | 14,414 markers after the first pass, 1,704 after the second, not finished | `runs/routing.rst`, run `base` |
 | Sign-off | SIGNOFF PASS | not run on a routed design yet | |
 
 Figures that rest on the SRAM views are estimates, because the kit ships only
