@@ -122,9 +122,11 @@ eco-only:
 	$(MAKE) RUN=$(SIGNED) eco-steps
 
 eco-steps:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 \
 		ECO_CLOCK_GATE=ICGx8DC_ASAP7_75t_SL ECO_CLOCK_SLEW_PS=70 \
-		SHIFT_SDC=$(CURDIR)/constraints/shift.sdc ECO_LOG=$(WORK)/logs/asap7/kathak_ipf/$(RUN)/6_eco.log
+		SHIFT_SDC=$(CURDIR)/constraints/shift.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route ECO_ROUTE=incremental || \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_full ECO_ROUTE=full
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
 	$(ORFS) do-6_report do-gds
 

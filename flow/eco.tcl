@@ -64,25 +64,48 @@ repair_design
 
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 
-# hold in the shift mode
-# The APB tree is delayed to the core tree's mean latency, which leaves the
-# crossings between the two clocks within some 20 ps either way, and only the
-# shift mode times their hold (both clocks from one source). The function
-# mode's crossing exceptions are lifted and the shift constraints read for a
-# hold pass of their own, then the function mode is read again.
-unset_path_exceptions -from [get_clocks clk] -to [get_clocks apb_pclk]
-unset_path_exceptions -from [get_clocks apb_pclk] -to [get_clocks clk]
-source $::env(SHIFT_SDC)
-puts "eco: shift mode"
-report_worst_slack -min
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+# hold in both modes
+# The function mode is repaired with the scan enable free, so that the scan
+# paths get repaired too. The APB tree is delayed to the core tree's mean
+# latency, which leaves the crossings between the two clocks within some 20 ps
+# either way, and only the shift mode times their hold (both clocks from one
+# source). So the function mode's crossing exceptions are lifted and the shift
+# constraints read for a pass of their own. A last function-mode pass takes
+# back what the shift pass cost it (run r4's repair: +4.8 ps before the shift
+# pass, +3.3 after).
+proc function_mode {} {
+    source $::env(CONSTRAINTS_SDC)
+    unset_case_analysis [get_ports scan_en]
+}
+proc shift_mode {} {
+    unset_path_exceptions -from [get_clocks clk] -to [get_clocks apb_pclk]
+    unset_path_exceptions -from [get_clocks apb_pclk] -to [get_clocks clk]
+    source $::env(SHIFT_SDC)
+}
+proc repair_hold {mode} {
+    puts "eco: hold repair, $mode mode"
+    report_worst_slack -min
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+    # the worst path that is left, for the record of what limits the margin
+    report_checks -path_delay min -format full_clock_expanded -digits 1
+}
+repair_hold function
+shift_mode
+repair_hold shift
+function_mode
+repair_hold function
+
+# the modes as sign-off reads them, with the scan enable held
 source $::env(CONSTRAINTS_SDC)
-unset_case_analysis [get_ports scan_en]
-puts "eco: function mode again"
+puts "eco: function mode as signed off"
 report_worst_slack -max
 report_worst_slack -min
+shift_mode
+puts "eco: shift mode as signed off"
+report_worst_slack -max
+report_worst_slack -min
+function_mode
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -136,39 +159,7 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 
-# The router can stop with DRT-1231 on a pin of a cell that the repair left
-# alone (run r4: the scan enable of u_tags/miss_line[34], none of whose nets
-# had been rerouted). Each such cell's nets are then rerouted as well, and the
-# route is run again. The pins are read from this step's log. The stopped
-# route leaves the block without its wires, so the next attempt routes every
-# net again from the global route's guides, in about the time of the flow's
-# own detailed route.
-proc pins_without_access {} {
-    set log [open $::env(ECO_LOG)]
-    set pins [lsort -unique [regexp -all -inline -line {Pin (\S+) does not have access point} [read $log]]]
-    close $log
-    return [lmap {match pin} $pins {set pin}]
-}
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} break
-    set pins [pins_without_access]
-    if {$attempt > 3 || ![string match *DRT-1231* $message] || ![llength $pins]} { error $message }
-    global_route -start_incremental
-    foreach pin $pins {
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} { error "eco: no cell for $pin" }
-        foreach net [signal_nets $inst] {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
-    }
-    global_route -end_incremental
-    puts "eco: route attempt $attempt stopped on [join $pins {, }]; their cells' nets are rerouted"
-}
-
-# fill and supplies as the flow leaves them
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The route itself runs in a session of its own (flow/eco_route.tcl), so that
+# a route that stops leaves this database as it is.
+orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_eco_placed.sdc
