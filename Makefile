@@ -123,7 +123,7 @@ eco-only:
 
 eco-steps:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 \
-		ECO_CLOCK_GATE=ICGx8DC_ASAP7_75t_SL ECO_CLOCK_SLEW_PS=70 \
+		ECO_CLOCK_GATE=ICGx8DC_ASAP7_75t_SL ECO_CLOCK_SLEW_PS=70 ECO_HOLD_CELL=HB4xp67_ASAP7_75t_R ECO_MEND_SETUP=100 \
 		SHIFT_SDC=$(CURDIR)/constraints/shift.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route ECO_ROUTE=incremental || \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_full ECO_ROUTE=full

@@ -1,22 +1,27 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_input.odb 6_eco_input.sdc
 set block [ord::get_db_block]
-
-# constraints as after the tree, with the shift paths repaired too
 set ::clock_tree_built 1
-source $::env(CONSTRAINTS_SDC)
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
 
-# parasitics that the final report extracted from the routed layout
-# The kit has one set of extraction rules, so both corners read the same file.
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_input.spef
+# modes
+# The function mode is repaired with the scan enable free, so that the scan
+# paths get repaired too; scan_en itself is held in both signed-off modes, so
+# it is not timed. The APB tree is delayed to the core tree's mean latency,
+# which leaves the crossings between the two clocks within some 20 ps either
+# way, and only the shift mode times their hold (both clocks from one source).
+# So the function mode's crossing exceptions are lifted and the shift
+# constraints read for a pass of their own.
+proc function_mode {} {
+    source $::env(CONSTRAINTS_SDC)
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
 }
-puts "eco: before repair"
-report_worst_slack -max
-report_worst_slack -min
-
+proc shift_mode {} {
+    unset_path_exceptions -from [get_clocks clk] -to [get_clocks apb_pclk]
+    unset_path_exceptions -from [get_clocks apb_pclk] -to [get_clocks clk]
+    source $::env(SHIFT_SDC)
+}
+function_mode
 
 # Cells that exist now are locked, so that the detailed placer moves only
 # what the repair adds or resizes.
@@ -26,6 +31,21 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# parasitics
+# The nets that the repair makes or changes get placement estimates, and
+# every other net the parasitics that the final report extracted from the
+# routed layout, read after the estimate so that they replace it. Without an
+# estimate the resizer timed each net that it split with no wire at all
+# (EST-0027, wire load models). The kit has one set of extraction rules, so
+# both corners read the same file.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_input.spef
+}
+puts "eco: before repair"
+report_worst_slack -max
+report_worst_slack -min
 
 # A tree built before the APB clock was delayed gets the delay here. A BUFx4
 # stage of the balancing took 19.6 ps at SS.
@@ -66,35 +86,70 @@ unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 
 # hold in both modes
-# The function mode is repaired with the scan enable free, so that the scan
-# paths get repaired too. The APB tree is delayed to the core tree's mean
-# latency, which leaves the crossings between the two clocks within some 20 ps
-# either way, and only the shift mode times their hold (both clocks from one
-# source). So the function mode's crossing exceptions are lifted and the shift
-# constraints read for a pass of their own. A last function-mode pass takes
-# back what the shift pass cost it (run r4's repair: +4.8 ps before the shift
-# pass, +3.3 after).
-proc function_mode {} {
-    source $::env(CONSTRAINTS_SDC)
-    unset_case_analysis [get_ports scan_en]
-}
-proc shift_mode {} {
-    unset_path_exceptions -from [get_clocks clk] -to [get_clocks apb_pclk]
-    unset_path_exceptions -from [get_clocks apb_pclk] -to [get_clocks clk]
-    source $::env(SHIFT_SDC)
-}
+# A last function-mode pass takes back what the shift pass cost it (run r4's
+# repair: +4.8 ps before the shift pass, +3.3 after). Hold buffers may take
+# setup down to the setup margin, not below it.
 proc repair_hold {mode} {
     puts "eco: hold repair, $mode mode"
     report_worst_slack -min
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
     # the worst path that is left, for the record of what limits the margin
     report_checks -path_delay min -format full_clock_expanded -digits 1
 }
+
+# endpoints that the repair left under its margin
+# repair_timing -hold stopped short of the margin on L2 fill port registers
+# (RSZ-0064; run r4: fill_data_q[62] at +4.8 ps, its data a 37 ps wire from the
+# input buffer, and no buffer added). Each endpoint under the margin whose
+# setup slack is at least ECO_MEND_SETUP gets a hold buffer of its own beside
+# it. It is named as the resizer names its hold buffers, so that the hold
+# buffer count includes it.
+proc next_hold_index {} {
+    set last 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^hold([0-9]+)$} [$inst getName] -> n]} { set last [expr {max($last, $n)}] }
+    }
+    return [expr {$last + 1}]
+}
+proc mend_hold {mode} {
+    # one library cell of the several corners' libraries
+    set cell [lindex [get_lib_cells */$::env(ECO_HOLD_CELL)] 0]
+    set index [next_hold_index]
+    set count 0
+    # The path ends are read out first: a later timing query frees them.
+    set found {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                          -slack_max $::env(ECO_HOLD_MARGIN)] {
+        lappend found [list [get_property $path_end endpoint] [get_property $path_end slack]]
+    }
+    foreach item $found {
+        lassign $item pin slack
+        set name [get_full_name $pin]
+        set setup [get_property $pin slack_max]
+        if {$setup < $::env(ECO_MEND_SETUP)} {
+            puts [format "eco: %s hold %.1f ps left, setup %.1f ps" $name $slack $setup]
+            continue
+        }
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        lassign [$inst getLocation] x y
+        set micron [[ord::get_db_block] getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+            -buffer_name hold$index -net_name hold_net$index
+        puts [format "eco: %s hold %.1f ps, buffer hold%d" $name $slack $index]
+        incr index
+        incr count
+    }
+    puts "eco: $count hold buffers added beside endpoints, $mode mode"
+}
+
 repair_hold function
 shift_mode
 repair_hold shift
+mend_hold shift
 function_mode
 repair_hold function
+mend_hold function
 
 # the modes as sign-off reads them, with the scan enable held
 source $::env(CONSTRAINTS_SDC)
