@@ -37,5 +37,7 @@ r4_first_tree,96,5_2 detailed route (first tree; stopped to bound leaf groups by
 r4_cts,96,4_1 tree,19.9,0.0,-5.0,not run,not run,11408,56,,clock_tree.rst
 r4_grt,96,5_1 global route,-16.8,-65.9,-4.0,0,not run,11951,58,,routing.rst
 r4_route,96,6 final (GDS),30.0,0.0,-17.1,0,0,11951,58,,routing.rst
-r4_eco,96,6_eco post-route repair (DRT-1231; retry ended with 103 markers),30.0,0.0,3.3,0,103,,,,signoff.rst
+r4_eco_first,96,6_eco post-route repair at 06cda4f (DRT-1231; retry ended with 103 markers),30.0,0.0,3.3,0,103,,,,signoff.rst
 r4_full,96,whole sign-off of r4 (FAIL: electrical; open: slack and record),30.0,0.0,-18.5,0,0,11951,58,38707,signoff.rst
+r4_eco,96,6_eco post-route repair at 28fecc8 (incremental route DRT-1231; full route 0 violations),32.9,0.0,4.5,0,0,11966,58,,signoff.rst
+r4_eco_full,96,whole sign-off of r4_eco (OPEN: record),32.9,0.0,6.1,0,0,11966,58,38850,signoff.rst

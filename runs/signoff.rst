@@ -270,8 +270,8 @@ the 103 markers that the stopped first attempt had left (44 shorts, 30
 spacing and 23 end-of-line keep-outs, many between the supply rails and the
 root nets of the clock tree such as ``clknet_0_probe_clk``); the step then
 stopped on an edit made to ``flow/eco.tcl`` while it ran, which OpenROAD reads
-as it goes. The repaired layout ``r4_eco`` is therefore not clean and was not
-signed off.
+as it goes. That repaired layout (``r4_eco`` at commit 06cda4f, since
+replaced by the one below) was therefore not clean and was not signed off.
 
 Whole run on run ``r4``
 -----------------------
@@ -331,3 +331,152 @@ mutants (93.3%/90.0%) passed.
      - 320 ps
      - under
      - 352.6 ps
+
+Post-route repair of run ``r4``, route in a session of its own
+---------------------------------------------------------------
+
+``make eco-only RUN=r4`` at commit 28fecc8 wrote run ``r4_eco`` again. The
+stage changed in three ways:
+
+- The route runs in a session of its own (``flow/eco_route.tcl``): first an
+  incremental route of the nets that the repair left without wires, and, if
+  that stops, a full route of every signal and clock net from a new global
+  route (``ECO_ROUTE=full``), as the flow's own routing stages do. A route
+  that ends with markers fails the stage.
+- The resizer gets placement estimates for the nets that it changes, with the
+  extracted parasitics read over them for every other net; before, it timed
+  each net that it split with no wire (EST-0027). The hold passes keep the
+  setup margin of 5 ps (the setup margin of 0 had taken setup at SS from
+  +30.0 to +9.1 ps in a scratch repair at commit 2251dfe).
+- A function-mode hold pass follows the shift pass, and each endpoint still
+  under the 10 ps margin whose setup slack is at least 100 ps gets an
+  ``HB4xp67`` of its own beside it (``mend_hold``), named ``holdN`` as the
+  resizer names its hold buffers so that the hold-buffer count includes it.
+
+The repair (4.3 minutes)::
+
+    eco: before repair
+    worst slack max 29.99
+    worst slack min -17.07
+    [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+    eco: hold repair, function mode
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 111 hold buffers.
+    eco: hold repair, shift mode
+    worst slack min -10.68
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+    eco: 0 hold buffers added beside endpoints, shift mode
+    eco: hold repair, function mode
+    worst slack min 3.25
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 8 hold buffers.
+    eco: fill_data_q[62]$_DFF_P_/D hold 3.3 ps, buffer hold10207
+    eco: 1 hold buffers added beside endpoints, function mode
+    eco: function mode as signed off
+    worst slack max 29.99
+    worst slack min 10.04
+    eco: shift mode as signed off
+    worst slack min 12.98
+    eco: 143 cells changed, 428 cells on their nets, 743 nets rerouted
+
+``repair_design`` buffered the one net over its slew limit (``u_miss/net5777``,
+352.6 ps in run ``r4``). ``repair_timing -hold`` left ``fill_data_q[62]`` at
++3.3 ps in both function-mode passes with no buffer added (RSZ-0064), the
+placement estimates notwithstanding; its data is a 37 ps wire from the input
+buffer. The buffer beside it brought the worst function-mode hold to
++10.0 ps in the repair's own view. (That session's shift-mode setup figure,
+-5.6 ns, is not a sign-off figure: it comes from the shift constraints read
+over the function mode's in one session, and is left out above; sign-off
+times the shift mode alone, +4.57 ns at SS.)
+
+The incremental route stopped after 14.1 minutes, again with::
+
+    [ERROR DRT-1231] Pin u_tags/miss_line\[34\]$_DFF_P_/SE does not have access point
+
+the same pin as in the first repair of run ``r4``. Neither that flop nor any
+cell within 1 um of it moved or changed between the input and the repaired
+database, and all five of its signal nets kept their wires. It sits in a
+row segment of 2.3 um between the two tap cells that end the row beside a
+macro. The route of the whole block from no wires finds access to it (the
+flow's own route of run ``r4``), so the router's pin access with the kept
+wires in place is the likely cause; that was not proven further. The stage
+then ran the full route in a new session (74.7 minutes, of which detailed
+routing 61.9, with the clean clone's flow running beside it)::
+
+    eco route: wires of 39193 nets removed
+    Total          2327357        481630           20.69%             0 /  0 /  0
+    [INFO DRT-0199]   Number of violations = 10812.
+    [INFO DRT-0199]   Number of violations = 1128.
+    [INFO DRT-0199]   Number of violations = 528.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The final report of ``r4_eco`` (OpenRCX parasitics, slow and fast corners)
+gave setup +32.9 ps and hold +4.5 ps, the hold at the fast corner on the
+data input ``wd_in[9]`` of a tag macro, which the repair's own view had
+above its 10 ps margin: routing every net again moved hold by about 6 ps.
+
+Whole run on run ``r4_eco``
+---------------------------
+
+``signoff run signoff/kathak_ipf.toml -D run=r4_eco -j 8`` at commit 28fecc8,
+with the pending rows ``slack`` and ``electrical`` removed beforehand and the
+row ``record`` still in place, took 20.8 minutes::
+
+    PASS  electrical   13 of 13 items passed, 201 s
+    PASS  slack        36 of 36 items passed, 209 s
+    PASS  clocks       16 of 16 items passed, 816 s
+    OPEN  record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for kathak_ipf: run once with --record, and commit it
+    SIGNOFF OPEN kathak_ipf (not signed off): 28 passed; open: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed, with these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - limit
+     - ``r4``
+     - ``r4_eco``
+   * - setup, ``func``, SS / TT / FF
+     - 0
+     - +30.0 / +232.6 / +299.8 ps
+     - +32.9 / +218.9 / +276.2 ps
+   * - hold, ``func``, SS / TT / FF
+     - 0 (repair target 5 ps)
+     - -4.5 / -10.6 / -18.5 ps
+     - +20.0 / +13.4 / +6.1 ps
+   * - hold, ``shift``, SS / TT / FF
+     - 0 (repair target 5 ps)
+     - -10.7 / -10.6 / -18.5 ps
+     - +20.0 / +13.4 / +6.1 ps
+   * - signal slew, worst
+     - 320 ps
+     - 352.6 ps
+     - 298.3 ps (SS)
+   * - clock-pin slew at TT
+     - 60 ps
+     - 41.9 ps
+     - 38.3 ps
+   * - port skew, ``clk``, SS
+     - 58.8 ps
+     - 19.4 ps
+     - 19.7 ps
+   * - static IR drop, VDD / VSS
+     - 3%
+     - 1.76% (VSS)
+     - 1.49% / 1.76%
+   * - power, workload, TT
+     - none
+     - 118.0 mW
+     - 118 mW
+
+The worst hold at FF, +6.1 ps, is the path from ``u_tags/relay_tag[9]`` to
+the tag macro's ``wd_in[9]``, and in both modes at SS and TT the scan path
+from ``u_tags/set_ready[123]`` to ``u_filter/g_entry[58].line[34]/SI``. Routing
+(0 violations, 0 opens, 0 shorts), DRC (258 rules), LVS, equivalence,
+crossings, gate-level simulation of the synthesised and the final netlist,
+coverage (100% of lines and branches) and mutants (93.3% and 90.0%)
+passed.
