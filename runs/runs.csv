@@ -41,3 +41,8 @@ r4_eco_first,96,6_eco post-route repair at 06cda4f (DRT-1231; retry ended with 1
 r4_full,96,whole sign-off of r4 (FAIL: electrical; open: slack and record),30.0,0.0,-18.5,0,0,11951,58,38707,signoff.rst
 r4_eco,96,6_eco post-route repair at 28fecc8 (incremental route DRT-1231; full route 0 violations),32.9,0.0,4.5,0,0,11966,58,,signoff.rst
 r4_eco_full,96,whole sign-off of r4_eco (OPEN: record),32.9,0.0,6.1,0,0,11966,58,38850,signoff.rst
+base,96,6 final (GDS) in a clean clone at 586da4b,30.0,0.0,-17.1,0,0,11951,58,,signoff.rst
+base_eco,96,6_eco post-route repair in a clean clone at 586da4b (incremental route DRT-1231; full route 0 violations),32.9,0.0,4.5,0,0,11966,58,,signoff.rst
+base_eco_full,96,whole sign-off of base_eco in make signoff (OPEN: record),32.9,0.0,6.1,0,0,11966,58,38850,signoff.rst
+base_eco_record,96,whole sign-off of base_eco with --record (PASS),32.9,0.0,6.1,0,0,11966,58,38850,signoff.rst
+base_eco_probe,96,scratch incremental route of base_eco with the wires of 51 nets around the DRT-1231 pin removed (0 markers),,,,not run,0,,,,signoff.rst

@@ -480,3 +480,143 @@ from ``u_tags/set_ready[123]`` to ``u_filter/g_entry[58].line[34]/SI``. Routing
 crossings, gate-level simulation of the synthesised and the final netlist,
 coverage (100% of lines and branches) and mutants (93.3% and 90.0%)
 passed.
+
+Rebuild from a clean clone (run ``base_eco``)
+---------------------------------------------
+
+The build folder of run ``r4_eco`` was lost with the machine that made it,
+and the record run of ``r4_eco`` had been cut off before it ended. The whole
+project was therefore rebuilt from its committed files. ``git clone`` of
+commit 586da4b into a new folder, with ``build/`` a link to an empty folder,
+and ``make signoff`` (``RUN=base``, eight threads) built run ``base`` from
+synthesis to GDS, repaired it as run ``base_eco`` and put that through the
+whole sign-off, the project's own checks and the views.
+
+.. list-table:: Time of ``make signoff`` from a clean clone
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Minutes
+   * - synthesis to the final report and GDS of run ``base`` (detailed route 35.6)
+     - 72.0
+   * - repair of ``base_eco`` (``flow/eco.tcl``)
+     - 2.7
+   * - incremental route, stopped by DRT-1231
+     - 7.5
+   * - full route (detailed route 29.9)
+     - 37.2
+   * - final report and GDS of ``base_eco``
+     - 4.1
+   * - scan shift simulation, layout picture, whole sign-off, own checks, views
+     - 28.3
+   * - ``make signoff`` in all, exit status 0
+     - 151.9
+
+The flow is deterministic at a fixed thread count. The clock tree database
+``4_cts.odb`` of run ``base`` has the same SHA-1 as that of run ``r4``
+(e509e3ad...), the repair made the same 143 changes (one buffer beside
+``fill_data_q[62]``, ``hold10207``), the incremental route stopped on the same
+pin, and the full route went through the same marker counts (10,812, 1,128,
+528, 1, 0). Every figure of the whole sign-off below equals that of run
+``r4_eco``, and so does the layout picture (``runs/layout.png`` came out
+byte for byte the same).
+
+The whole sign-off in ``make signoff`` ran with the row ``record`` still in
+``signoff/pending``, since no record existed on this machine, and took 16
+minutes::
+
+    PASS  slack        36 of 36 items passed, 130 s
+    PASS  clocks       16 of 16 items passed, 448 s
+    PASS  drc          3 of 3 items passed, 659 s
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF OPEN kathak_ipf (not signed off): 28 passed; open: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table:: Figures of the whole sign-off of run ``base_eco``
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - limit
+     - ``r4_eco``
+     - ``base_eco``
+   * - setup, ``func``, SS / TT / FF
+     - 0
+     - +32.9 / +218.9 / +276.2 ps
+     - +32.9 / +218.9 / +276.2 ps
+   * - hold, ``func`` and ``shift``, SS / TT / FF
+     - 0 (repair target 5 ps)
+     - +20.0 / +13.4 / +6.1 ps
+     - +20.0 / +13.4 / +6.1 ps
+   * - setup, ``shift``, SS
+     - 0
+     - +4.57 ns
+     - +4.57 ns
+   * - clock-pin slew at TT
+     - 60 ps
+     - 38.3 ps
+     - 38.3 ps
+   * - clock skew and port skew, as sign-off measures them
+     - none and 58.8 ps
+     - 49.3 and 19.7 ps
+     - 49.3 and 19.7 ps
+   * - static IR drop, worst rail
+     - 3%
+     - 1.76%
+     - 1.76% (12.3 mV)
+   * - power on the workload, TT
+     - none
+     - 118 mW
+     - 118.0 mW (106.9 mW the macros' stated figures)
+   * - placed cells, utilisation
+     - 64,600 cells
+     - 38,850, 58.4%
+     - 38,850, 58.4%
+
+Record run
+~~~~~~~~~~
+
+With ``signoff/pending`` removed, ``signoff run signoff/kathak_ipf.toml -D
+run=base_eco -j 8 --record`` on the same database in the clean clone took
+12.4 minutes, beside the own checks and views of ``make signoff``, and wrote
+``runs/signoff.csv``::
+
+    PASS  slack        36 of 36 items passed, 131 s
+    PASS  clocks       16 of 16 items passed, 538 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS kathak_ipf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Cause of DRT-1231 in the incremental route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The incremental route of ``base_eco`` stopped with the error of run
+``r4_eco``, in the first iteration, after the pin access had found access
+points for every pin::
+
+    Completing 30% with 173 violations.
+    [ERROR DRT-1231] Pin u_tags/miss_line\[34\]$_DFF_P_/SE does not have access point
+
+A scratch session, not part of the flow, loaded the same repaired database
+(``6_eco_placed.odb``), removed the wires of the 51 nets whose route guides
+overlap that flop or lie within 1 um of it, and ran the same
+``detailed_route`` on four threads. It passed the point where the stage
+stops and ended clean::
+
+    probe: wires of 51 nets removed
+    [INFO DRT-0199]   Number of violations = 955.
+    [INFO DRT-0199]   Number of violations = 94.
+    [INFO DRT-0199]   Number of violations = 86.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+    probe: 0 markers
+
+The flop's access is therefore blocked by wires kept on the nets around it,
+not by the flop, its placement or the repair's cells, which matches the tool
+notes for this error. The scratch route took 34.4 minutes on four threads, so
+routing the nets around the named pin again would not have been faster than
+the full route on eight (29.9 minutes): every iteration of the incremental
+route visits the whole block, because the repair touched 743 nets spread
+over it. The stage keeps its full route, and a retry that removes the wires
+around each pin named in DRT-1231 is left as the way to keep the routed
+wires of a later repair.

@@ -1,17 +1,18 @@
 Hand-off views and timing model
 ===============================
 
-The hand-off views are built by ``make views`` from the repaired run. No
-repaired layout exists yet, so the views were built from the routed runs
-``r3`` and then ``r4`` (``VIEWS_RESULTS`` set to the run's results folder).
-The views of run ``r4``, the best routed database, passed the model check at
-every corner::
+The hand-off views are built by ``make views`` from the signed-off run,
+``base_eco``, which ``make signoff`` built in a clean clone at commit 586da4b
+(*Whole sign-off runs*, section Rebuild from a clean clone). The views passed
+the model check at every corner::
 
+    abstract_lef: build/views/kathak_ipf.lef with 814 pins, obstructions on M1 to M7 and 22 M8 straps
     timing_model_check: SS: 50 figures, worst difference -2.9 ps at fetch_rsp_valid clk to rise (tolerance 5.0), 52 ports without arc: PASS
-    timing_model_check: TT: 50 figures, worst difference -3.3 ps at fetch_rsp_valid clk to fall (tolerance 5.0), 52 ports without arc: PASS
-    timing_model_check: FF: 50 figures, worst difference -3.7 ps at fetch_rsp_valid clk to fall (tolerance 5.0), 52 ports without arc: PASS
+    timing_model_check: TT: 50 figures, worst difference -3.2 ps at fetch_rsp_valid clk to fall (tolerance 5.0), 52 ports without arc: PASS
+    timing_model_check: FF: 50 figures, worst difference -3.6 ps at fetch_rsp_valid clk to fall (tolerance 5.0), 52 ports without arc: PASS
 
-The tables below are those of run ``r3``.
+The tables below are those of run ``base_eco``. The views of the earlier
+routed runs ``r3`` and ``r4`` passed the same check.
 
 Views
 -----
@@ -70,13 +71,13 @@ The model carries the block's clock latency on its clock pins:
      - TT
      - FF
    * - early
-     - 254.4
-     - 198.4
-     - 167.3
+     - 255.9
+     - 205.7
+     - 174.9
    * - late
-     - 315.0
-     - 244.3
-     - 212.0
+     - 311.6
+     - 242.5
+     - 207.6
 
 Check against the block
 -----------------------
@@ -96,7 +97,7 @@ difference over 5 ps, on a compared port without its arc, and on any other
 port without an arc unless it is held by case analysis or listed as unread or
 constant in ``signoff/kathak_ipf.toml``.
 
-.. list-table:: Run ``r3``, every corner
+.. list-table:: Run ``base_eco``, every corner
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -106,21 +107,21 @@ constant in ``signoff/kathak_ipf.toml``.
      - ports without an arc
    * - SS
      - 0.0 ps
-     - -1.5 ps (``fetch_rsp_valid``)
+     - -2.9 ps (``fetch_rsp_valid``)
      - 52, all listed
    * - TT
      - 0.0 ps
-     - -1.5 ps (``fetch_rsp_valid``)
+     - -3.2 ps (``fetch_rsp_valid``)
      - 52, all listed
    * - FF
      - 0.0 ps
-     - -1.9 ps (``fetch_rsp_valid``)
+     - -3.6 ps (``fetch_rsp_valid``)
      - 52, all listed
 
 The 52 ports without an arc are ``scan_en``, held at 0 in ``func``, and the
 27 unread inputs and 24 constant outputs of the APB. Some figures:
 
-.. list-table:: Run ``r3``, block and model (ps)
+.. list-table:: Run ``base_eco``, block and model (ps)
    :header-rows: 1
    :widths: 22 22 14 14 14 14
 
@@ -132,67 +133,68 @@ The 52 ports without an arc are ``scan_en``, held at 0 in ``func``, and the
      - FF model
    * - ``enq_valid``
      - setup, rise
-     - -16.1
-     - -16.1
-     - -47.1
-     - -47.1
+     - 24.3
+     - 24.3
+     - -27.0
+     - -27.0
    * - ``enq_valid``
      - hold, rise
-     - 144.1
-     - 144.1
-     - 121.2
-     - 121.2
+     - 135.9
+     - 135.9
+     - 119.9
+     - 119.9
    * - ``l2_req_ready``
      - setup, rise
-     - -2.9
-     - -2.9
-     - -46.7
-     - -46.7
+     - -22.0
+     - -22.0
+     - -58.9
+     - -58.9
    * - ``apb_psel``
      - setup, rise
-     - 109.2
-     - 109.2
-     - 48.0
-     - 48.0
+     - -168.7
+     - -168.7
+     - -130.4
+     - -130.4
    * - ``enq_ready``
      - ``clk`` to rise
-     - 434.4
-     - 433.6
-     - 266.0
-     - 265.2
+     - 434.6
+     - 433.5
+     - 269.1
+     - 268.0
    * - ``fetch_rsp_valid``
      - ``clk`` to rise
-     - 458.1
-     - 456.6
-     - 277.6
-     - 275.8
+     - 434.3
+     - 431.5
+     - 268.2
+     - 264.8
    * - ``l2_req_valid``
      - ``clk`` to rise
-     - 494.8
-     - 493.6
-     - 297.2
-     - 296.1
+     - 444.3
+     - 442.4
+     - 279.2
+     - 277.7
    * - ``apb_prdata[0]``
      - ``apb_pclk`` to rise
-     - 313.9
-     - 313.4
-     - 179.6
-     - 179.1
+     - 606.0
+     - 605.6
+     - 362.0
+     - 361.6
 
 The inputs agree exactly, since the model is made by the same search. The
 outputs differ by up to 1.9 ps, which is the wire from the output buffer to
 the pin, whose delay grows with the load while the model's table holds it
 fixed. ``make views-fails`` writes a TT model from ``func.sdc`` with its
-driving cells and checks it against the same reference: clock to output moves
-by 7.9 to 10.0 ps and 23 of the 50 figures fail. The tolerance of 5 ps lies
+driving cells and checks it against the same reference. On run ``base_eco``
+clock to output moved by 7.3 to 9.6 ps and setup and hold at the inputs by up
+to 16.4 ps, and 19 of the 50 figures failed. The tolerance of 5 ps lies
 between the two.
 
 Limits of the model
 -------------------
 
 - The model holds one clock to output, the late one, and the top uses it for
-  hold too. On ``apb_prdata[0]`` at SS the block's early figure is 189.0 ps
-  against 313.9 ps, so a top's hold on the block's outputs is optimistic by
+  hold too. On ``apb_prdata[0]`` at SS the block's early figure is 477.8 ps
+  against 606.0 ps, so a top's hold on the block's outputs is optimistic by
   up to that gap and must be judged flat.
 - Setup and hold are single values, with no dependence on the slew at the
   pin. The block was timed with ideal slew at its inputs.
@@ -206,5 +208,4 @@ Not checked
 The model was not read by a top-level timer. The check reads the model's
 tables itself, with linear interpolation as OpenSTA does. The LEF abstract
 was not placed or routed in a top. The GDS, netlist, SPEF and SDC are
-copies and are checked only for being present and not empty. The repaired
-run has no views yet.
+copies and are checked only for being present and not empty.

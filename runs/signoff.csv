@@ -1,0 +1,22 @@
+name,figure,value
+kathak_ipf,bench_fill_gbps,27.211
+kathak_ipf,bench_idle_end_ns,4253.59
+kathak_ipf,bench_idle_start_ns,3852.58
+kathak_ipf,bench_lookup_latency_cycles,3
+kathak_ipf,bench_probe_rate,1
+kathak_ipf,bench_request_latency_cycles,6
+kathak_ipf,bench_sustain_end_ns,3764.96
+kathak_ipf,bench_sustain_start_ns,942.564
+kathak_ipf,cell_area_um2,6877.18
+kathak_ipf,core_area_um2,20505.1
+kathak_ipf,die_area_um2,21786.5
+kathak_ipf,excepted_endpoints,28
+kathak_ipf,exceptions,6
+kathak_ipf,hold_slack_ns,0.00606
+kathak_ipf,max_delays_ns,1.176
+kathak_ipf,period_ns,1.176
+kathak_ipf,power_mw,118.001
+kathak_ipf,setup_slack_ns,0.032907
+kathak_ipf,synth_cells,32282
+kathak_ipf,timed_endpoints,41486
+kathak_ipf,wire_length_um,278203
