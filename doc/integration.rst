@@ -8,9 +8,8 @@ the block's construction and budgets in *KATHAK-IPF specification*. These
 notes give what the chip team needs to place, connect, clock and time the
 copies.
 
-The measured figures below are those of run ``r3``, which is routed but not
-signed off, and each table names it. They will be replaced by the figures of
-the signed-off run.
+The measured figures below are those of run ``base_eco``, the signed-off
+layout of release 1.0, and each table names it.
 
 Views
 -----
@@ -55,8 +54,8 @@ is counted into every arc.
 
 A model holds one clock-to-output figure for each output, the late one, and a
 top that times hold against the model uses it for the early edge too. The
-block's own early figure can be much smaller (189.0 ps against 313.9 ps on
-``apb_prdata[0]`` at SS in run ``r3``), so hold at a receiver of the block's
+block's own early figure can be much smaller (477.8 ps against 606.0 ps on
+``apb_prdata[0]`` at SS in run ``base_eco``), so hold at a receiver of the block's
 outputs must be checked with the netlist and SPEF, or with the slack in
 `Hold`_, and not with the model alone. Setup and hold at the inputs are single
 values that do not depend on the input slew.
@@ -113,10 +112,10 @@ taken midway between the early and the late arrival, as the port budgets take
 it. All figures are from the project's clock report on the routed database
 with its SPEF (``make check-clock`` at SS and FF, ``scripts/clock_report.tcl``
 at TT). They include the SDC's ``BUFx2_ASAP7_75t_R`` driving the pin and the
-wire to the pin's buffer, about 9 ps at SS, 6 ps at TT and 5 ps at FF, which
+wire to the pin's buffer, about 10 ps at SS, 7 ps at TT and 5 ps at FF, which
 the top's own driver replaces.
 
-.. list-table:: Clock latency at the block's registers, run ``r4`` (ps)
+.. list-table:: Clock latency at the block's registers, run ``base_eco`` (ps)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -126,19 +125,19 @@ the top's own driver replaces.
      - ``clk`` skew
      - ``apb_pclk`` mean
    * - SS
-     - 295.6
-     - 298.9 to 343.5
-     - 44.6
-     - 329.0
+     - 295.2
+     - 296.9 to 344.1
+     - 47.1
+     - 328.9
    * - TT
-     - 231.4
-     - 237.0 to 265.4
-     - 28.4
+     - 231.0
+     - 236.1 to 265.6
+     - 29.5
      - 252.8
    * - FF
-     - 196.3
-     - 199.1 to 225.0
-     - 25.8
+     - 196.1
+     - 198.4 to 225.8
+     - 27.4
      - 210.1
 
 The specification limits the insertion delay to 350 ps and the skew to 80 ps.
@@ -159,15 +158,33 @@ core clock. Their hold in ``shift`` is met only when the two trees match.
 The flow therefore delays the APB clock at its root with a chain of delay
 buffers, which brings the mean late latency of the APB flops at SS to the
 core's within one buffer stage. The tree step inserts the chain, and the
-post-route repair stage adds it to a tree built without it. In run ``r4``
-the chain of 13 buffers, sized from the placement estimate, put the APB
-flops 33.4 ps after the core's mean at SS (13.8 ps at FF). The APB-to-core
-crossings then hold, and one core-to-APB crossing (the fill-dropped flag into
-its APB synchroniser) misses by 10.7 ps at SS, which the repair stage's hold
-pass in ``shift`` mends with three buffers (+13.0 ps before routing); no
-repaired layout exists yet. Any difference between the
-arrivals at the two pins adds to or takes from that hold directly, so the
-allowed difference will be the shift hold slack of the signed-off layout.
+post-route repair stage adds it to a tree built without it. In run
+``base_eco`` the chain of 13 buffers puts the APB flops 33.7 ps after the
+core's mean at SS (14.1 ps at FF), and the repair stage's hold pass in
+``shift`` added buffers on the core-to-APB crossings. With both pins fed at
+the same instant, the crossings keep this hold slack in ``shift``:
+
+.. list-table:: Hold slack of the clock-domain crossings in ``shift``, run ``base_eco`` (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Direction
+     - SS
+     - TT
+     - FF
+   * - ``apb_pclk`` to ``clk`` (configuration request)
+     - +69.8
+     - +39.3
+     - +18.1
+   * - ``clk`` to ``apb_pclk`` (configuration need flag)
+     - +64.8
+     - +41.2
+     - +25.8
+
+A later arrival at ``apb_pclk`` than at ``clk`` takes from the second row and
+adds to the first, and an earlier one does the opposite. At FF the
+``apb_pclk`` pin may therefore lag the ``clk`` pin by at most 25.8 ps and
+lead it by at most 18.1 ps.
 
 Resets
 ------
@@ -234,7 +251,7 @@ for that, since its last flop is in the APB domain.
    * - ``scan_out[7:0]``
      - one output for each chain
 
-.. list-table:: Chains, run ``r3``
+.. list-table:: Chains, run ``base_eco``
    :header-rows: 1
    :widths: 14 16 20 50
 
@@ -257,7 +274,7 @@ for that, since its last flop is in the APB domain.
        last core flop, then the 46 APB flops
 
 Lengths and polarity are those that a shift simulation of the final netlist
-of run ``r3`` found, over 2,460 shift cycles with every chain carrying its
+of run ``base_eco`` found, over 2,460 shift cycles with every chain carrying its
 pattern. Every flop is an ``SDFHx1``, which has only an inverted output, so a
 chain with an even number of flops is true at its ``scan_out`` and one with an
 odd number inverted. In ``shift`` every scan port has 50% of the 10 ns period
@@ -272,11 +289,12 @@ for each rail, and the top's grid connects to them from above.
 
 The die's static drop budget is 3% of the supply on each rail (18.9 mV at
 0.63 V), and it is shared between the top's grid and the block's own. The
-block's part, from its M9 pins to any cell or macro, is 1.76% (12.3 mV) in
-the whole sign-off of run ``r3``, which leaves 1.24% (7.8 mV) for the top's
-grid from its bumps to the block's M9 pins.
+block's part, from its M9 pins to any cell or macro, is 1.76% (12.3 mV) on
+``VSS`` and 1.49% (10.4 mV) on ``VDD`` in the whole sign-off of run
+``base_eco``, which leaves 1.24% (7.8 mV) for the top's grid from its bumps
+to the block's M9 pins.
 
-.. list-table:: Block power on the sustained workload, run ``r3``
+.. list-table:: Block power on the sustained workload, run ``base_eco``
    :header-rows: 1
    :widths: 50 25 25
 
@@ -286,14 +304,14 @@ grid from its bumps to the block's M9 pins.
    * - 17 SRAM macros, from the power stated for each master
      - 106.9 mW
      - 10.26 W
-   * - standard cells, 5.6 mW of it the clock tree
-     - 10.5 mW
-     - 1.01 W
+   * - standard cells, 6.1 mW of it the clock tree
+     - 11.1 mW
+     - 1.07 W
    * - total
-     - 117.4 mW
-     - 11.27 W
+     - 118.0 mW
+     - 11.33 W
 
-The figures are those of the whole sign-off of run ``r3``. The
+The figures are those of the whole sign-off of run ``base_eco``. The
 specification's planning estimate for the macros was 58 mW, so the top's grid
 should be planned on the larger figure above. The macro rows draw the densest
 current of the block, so the top's bumps serve it best near the south-west
@@ -365,7 +383,7 @@ that. An input may change up to that much before the mean arrival, and a
 receiver of an output may need up to that much hold, including its clock's
 lag behind the mean arrival.
 
-.. list-table:: Hold slack in ``func`` at FF, run ``r3`` (ps)
+.. list-table:: Hold slack in ``func`` at FF, run ``base_eco`` (ps)
    :header-rows: 1
    :widths: 16 42 42
 
@@ -373,27 +391,30 @@ lag behind the mean arrival.
      - Inputs
      - Outputs
    * - west
-     - +8.6 (``enq_id``)
-     - +60.6 (``enq_ready``)
+     - +9.1 (``enq_id``)
+     - +63.3 (``enq_ready``)
    * - north
-     - +7.5 (``fetch_req_line``)
-     - +34.5 (``fetch_rsp_data``)
+     - +15.8 (``tagw_way``)
+     - +38.7 (``fetch_rsp_data``)
    * - south
-     - +11.8 (``l2_fill_data``)
-     - +55.2 (``l2_req_line``)
+     - +8.1 (``l2_fill_data``)
+     - +42.4 (``l2_req_line``)
    * - east, core clock
-     - +6.9 (``scan_in``), +29.1 (``rst_n``)
-     - +51.9 (``scan_out``)
+     - +15.5 (``scan_in``), +49.0 (``rst_n``)
+     - +58.7 (``scan_out``)
    * - east, APB clock
-     - +33.2 (``apb_paddr``)
-     - +47.2 (``apb_prdata``)
+     - +14.0 (``apb_paddr``)
+     - +47.8 (``apb_pslverr``)
 
-FF is the tightest corner. The worst input keeps +45.7 ps at SS and +19.6 ps
-at TT, and the worst output +82.3 ps and +53.2 ps. The figures are read from
-the timing of the whole sign-off of run ``r3``. Inside the block the hold
-slack is +27.1 ps at SS, +13.7 ps at TT and +3.9 ps at FF. The FF figure
-leaves almost nothing for a flat timing of the top that reads the block's own
-paths slightly worse than the block's sign-off does.
+FF is the tightest corner. The worst input keeps +29.5 ps at SS and +19.4 ps
+at TT, and the worst output +85.3 ps and +56.7 ps. The figures are read from
+the timing of the whole sign-off of run ``base_eco``, the worst path of each
+endpoint. Inside the block the hold slack is +20.0 ps at SS, +13.4 ps at TT
+and +6.1 ps at FF, the last on a tag macro's data input (``wd_in[9]``). The
+post-route repair aimed at 10 ps and the routing of every net again took
+about 4 ps of it. A flat timing of the top that reads the block's own paths
+a few picoseconds worse than its sign-off does leaves little of the FF
+figure, so the top should time the block flat at FF.
 
 Estimates
 ---------
@@ -402,7 +423,8 @@ The kit ships only typical views for the three SRAM masters, and they are
 used at every corner. Every figure that rests on them is an estimate:
 
 * setup and hold at the macro pins, and so every slack whose path starts or
-  ends at a macro (hold at the tag macros' inputs keeps +4.0 ps at FF),
+  ends at a macro (hold at the tag macros' inputs keeps +6.1 ps at FF, the
+  block's worst),
 * the clock skew and latency figures, which take the macros' internal clock
   latency as zero and their clock pins as 25 fF loads.
 

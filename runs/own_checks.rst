@@ -198,3 +198,34 @@ replayed on the final netlist, and the VCD of the sustained window (942.6 to
 the typical corner with the SPEF of the routed layout, every pin annotated.
 The split clock gates raised idle power from 0.520 mW in run ``r3`` to
 0.608 mW, still 4.4% of the workload's.
+
+Signed-off run ``base_eco``
+---------------------------
+
+``make signoff`` in a clean clone at commit 586da4b ran the checks on the
+final database of the repaired run ``base_eco`` with its SPEF (``make -k
+RUN=base_eco check-clock check-vt check-hold-buffers check-idle-power
+check-reset-x``) and ``scripts/scan_shift_sim`` on its final netlist::
+
+    clock_report: slow: skew 47.1 ps (limit 80.0), insertion delay 344.1 ps (limit 350.0) over 9414 sinks: PASS
+    clock_report: fast: skew 27.4 ps (limit 80.0), insertion delay 225.8 ps (limit 350.0) over 9414 sinks: PASS
+    vt_share: SLVT 16.7% of 38850 standard cells, limit 25.0% (LVT 39.4%, RVT 43.9%): PASS
+    hold_buffers: 5.94% of the standard-cell area (4004 buffers, 408.4 of 6877.2 um2), limit 10.0%: PASS
+    idle_power: 4.4% of the sustained standard-cell power (0.608 of 13.951 mW, typical corner, netlist 6_final.v), limit 15.0%: PASS
+    reset_x_sim: rtl: 0 of 258 control-output samples unknown after reset: PASS
+    reset_x_sim: 6_final.odb: 0 of 258 control-output samples unknown after reset: PASS
+    scan_shift_sim: PASS, 9434 flops in 8 chains, 2460 shift cycles
+
+The figures equal those of run ``r4_eco``, which the same checks gave on the
+machine that built it. The instances named as hold buffers rose from 3,862 in
+run ``r4`` to 4,004 after the repair, which moved their share from 5.74% to
+5.94%.
+
+The idle figure uses the activity of the testbench's workload run, replayed
+on the final netlist: the sustained window from 942.6 to 3,765.0 ns (one
+probe and one fill beat a cycle) and the idle window from 3,852.6 to
+4,253.6 ns (queue empty, no fills), with the standard cells'
+power at the typical corner (TT, 0.70 V, 25 C) and the SPEF of the signed-off
+layout. The SRAM macros are left out, as the target names standard-cell
+power. The chains are 1,180 flops long for chains 0 and 1 and 1,179 for the
+others, each ending on a flop with a reset.
