@@ -620,3 +620,19 @@ route visits the whole block, because the repair touched 743 nets spread
 over it. The stage keeps its full route, and a retry that removes the wires
 around each pin named in DRT-1231 is left as the way to keep the routed
 wires of a later repair.
+
+Release run
+-----------
+
+``signoff run signoff/kathak_ipf.toml -D run=base_eco -j 8 --release`` ran
+on the same database in the clean clone, updated to commit 94415a9 (the
+record added and the pending list removed), and took 11 minutes::
+
+    PASS  slack        36 of 36 items passed, 112 s
+    PASS  clocks       16 of 16 items passed, 539 s
+    PASS  drc          3 of 3 items passed, 617 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS kathak_ipf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This is release 1.0. The configuration lists no release-only fault, and no
+check was open.
