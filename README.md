@@ -26,13 +26,14 @@ the whole `signoff` (both modes at SS, TT and FF, extracted parasitics), the
 project's own checks and the views in 152 minutes. That run's sign-off gave
 SIGNOFF OPEN with only the record open, because no recorded run existed on
 the machine. The record run on the same database (`--record`) gave SIGNOFF
-PASS and wrote `runs/signoff.csv`, and the release run
-(`signoff run signoff/kathak_ipf.toml -D run=base_eco --release`, at commit
-94415a9, which adds the record to the flow of 586da4b) gave SIGNOFF PASS with
-29 checks passed and the record within its bounds. Release 1.0 is that
-checkout; the commits after it change documents only. Run `base_eco` equals run `r4_eco` of the same flow, built
-on another machine, figure for figure (`runs/signoff.rst`). The views, pin
-order, clock report and integration notes are those of run `base_eco`.
+PASS and wrote `runs/signoff.csv`. The release run (`signoff run
+signoff/kathak_ipf.toml -D run=base_eco --release`) at commit 94415a9, which
+adds the record and a CI setting to the flow of 586da4b, gave SIGNOFF PASS
+with 29 checks passed and the record within its bounds. Release 1.0 is that
+checkout, and the commits after it change documents only. Run `base_eco`
+equals run `r4_eco` of the same flow, built on another machine, figure for
+figure (`runs/signoff.rst`). The views, pin order, clock report and
+integration notes are those of run `base_eco`.
 
 RTL freeze: the RTL is frozen at commit fc5006b (`rtl/` unchanged since).
 The outline is core 175.392 x 116.910 um and die 179.712 x 121.230 um.
