@@ -46,3 +46,4 @@ base_eco,96,6_eco post-route repair in a clean clone at 586da4b (incremental rou
 base_eco_full,96,whole sign-off of base_eco in make signoff (OPEN: record),32.9,0.0,6.1,0,0,11966,58,38850,signoff.rst
 base_eco_record,96,whole sign-off of base_eco with --record (PASS),32.9,0.0,6.1,0,0,11966,58,38850,signoff.rst
 base_eco_probe,96,scratch incremental route of base_eco with the wires of 51 nets around the DRT-1231 pin removed (0 markers),,,,not run,0,,,,signoff.rst
+base_eco_clean2,96,make signoff in a second clean clone at 94415a9 (SIGNOFF PASS; own checks and views pass),32.9,0.0,6.1,0,0,11966,58,38850,signoff.rst

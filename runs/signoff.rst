@@ -636,3 +636,31 @@ record added and the pending list removed), and took 11 minutes::
 
 This is release 1.0. The configuration lists no release-only fault, and no
 check was open.
+
+Second rebuild from a clean clone, with the record
+---------------------------------------------------
+
+``git clone`` of commit 94415a9 (the record committed, no pending list) into
+a new folder, with ``build/`` a link to an empty folder, and ``make signoff``
+rebuilt run ``base`` and ``base_eco`` again and gave SIGNOFF PASS, with the
+record compared and every own check and view passing. It took 147.8 minutes
+and exited with status 0, partly beside the release run::
+
+    PASS  slack        36 of 36 items passed, 118 s
+    PASS  clocks       16 of 16 items passed, 515 s
+    PASS  drc          3 of 3 items passed, 680 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS kathak_ipf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    clock_report: slow: skew 47.1 ps (limit 80.0), insertion delay 344.1 ps (limit 350.0) over 9414 sinks: PASS
+    clock_report: fast: skew 27.4 ps (limit 80.0), insertion delay 225.8 ps (limit 350.0) over 9414 sinks: PASS
+    vt_share: SLVT 16.7% of 38850 standard cells, limit 25.0% (LVT 39.4%, RVT 43.9%): PASS
+    hold_buffers: 5.94% of the standard-cell area (4004 buffers, 408.4 of 6877.2 um2), limit 10.0%: PASS
+    idle_power: 4.4% of the sustained standard-cell power (0.608 of 13.951 mW, typical corner, netlist 6_final.v), limit 15.0%: PASS
+    reset_x_sim: rtl: 0 of 258 control-output samples unknown after reset: PASS
+    reset_x_sim: 6_final.odb: 0 of 258 control-output samples unknown after reset: PASS
+    scan_shift_sim: PASS, 9434 flops in 8 chains, 2460 shift cycles
+
+Its clock tree database had the same SHA-1 again, its full route went
+through the same marker counts, and the layout picture and the pin order
+that it wrote were unchanged in the clone. The flow's detailed route took
+32.9 minutes and the repair's full route 32.1.

@@ -30,7 +30,10 @@ PASS and wrote `runs/signoff.csv`. The release run (`signoff run
 signoff/kathak_ipf.toml -D run=base_eco --release`) at commit 94415a9, which
 adds the record and a CI setting to the flow of 586da4b, gave SIGNOFF PASS
 with 29 checks passed and the record within its bounds. Release 1.0 is that
-checkout, and the commits after it change documents only. Run `base_eco`
+checkout, and the commits after it change documents only. `make signoff`
+in a second clean clone at 94415a9, with an empty build folder, rebuilt the
+same layout and gave SIGNOFF PASS, with every own check and view passing, in
+148 minutes. Run `base_eco`
 equals run `r4_eco` of the same flow, built on another machine, figure for
 figure (`runs/signoff.rst`). The views, pin order, clock report and
 integration notes are those of run `base_eco`.
@@ -73,7 +76,7 @@ run in `make signoff`; the own checks are those of the same `make signoff`
 | Detailed route | no violation | 0, flow route 35.6 minutes and repair route 29.9 minutes on eight threads | `runs/signoff.rst` |
 | DRC, LVS | clean | clean | whole sign-off |
 | Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | built; each Liberty model within 3.6 ps of the block at 50 port figures | `make views`, `runs/timing_model.rst` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS in the record run and in the release run (29 checks passed, none open) | `runs/signoff.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in the record run, the release run and `make signoff` from a clean clone at 94415a9 (29 checks passed, none open) | `runs/signoff.rst` |
 
 Figures that rest on the SRAM views are estimates, because the kit ships only
 typical views for the three macros.
