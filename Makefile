@@ -39,6 +39,7 @@ ci:
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_function
 	python3 scripts/model_check.py
+	$(MAKE) eco-fill-error-bench
 
 synth:
 	$(ORFS) synth
@@ -160,3 +161,4 @@ signoff-only: scan-shift layout-picture
 
 include scripts/checks.mk
 include scripts/views.mk
+include eco/fill_error.mk

@@ -287,3 +287,79 @@ the routed clock of run ``r3`` two more that changed the clock structure.
        probe-path and slot gates are copied so that their leaf gates have a
        tree apart from their flops.
      - clock report of run ``r4``
+
+Release 1.1 change
+------------------
+
+The plan of the ``FILL_ERROR`` change (*KATHAK-IPF release 1.1 change*) was
+given to one reviewer with only the changed specification (*KATHAK-IPF
+interface*, sections Fills, Registers, Configuration crossing and Resets)
+and the crossing's patched RTL. The reviewer worked 26 cases through it that
+passed (every kind of ``STATUS`` write, errored beats around the capture of
+a clear, each reset alone with a clear pending or in flight, the first
+access after each reset, the 6-cycle read bound, the clock leaf choice, the
+cone comparison and the dead-cell sweep) and found these faults.
+
+.. list-table:: Review findings, release 1.1
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The new synchroniser's first stage joins chain 7 after the first stage
+       of the ``FILL_DROPPED`` synchroniser, so that stage's output drives
+       the new flop's scan input as well as its own second stage.
+     - high
+     - None. In release 1.0 every synchroniser flop is in a chain, and each
+       first stage already drives the next flop's scan input, which the
+       function mode holds unused (``scan_en`` low). No chain ends on a first
+       stage, and the new first stage's next flop is its own second stage.
+     - ``crossings`` in the whole sign-off of run ``fill_error``; the
+       shift simulation of its chains
+   * - E2
+     - The patched top assigned ``fill_error_accept`` from ``fill_write``
+       before declaring ``fill_write``. Icarus stops on it, although Yosys
+       and Verilator accept it.
+     - medium
+     - The assignment follows the miss table's instance. The netlist is
+       unchanged but for cell names.
+     - four-state reset simulation of the patched RTL (Icarus)
+   * - E3
+     - A resized existing cell that grows into a locked neighbour cannot be
+       legalised.
+     - medium
+     - Only cells whose master and place are both unchanged are locked, so
+       a resized cell is legalised with the new ones. A resized cell that
+       moves then counts as a moved start cell.
+     - ``frozen`` placement and the ``cells_moved`` goal of run
+       ``fill_error``
+   * - E4
+     - After a core reset, ``FILL_ERROR`` (and ``FILL_DROPPED``) can still
+       read 1 in the first APB cycles after the reset ends, because the
+       synchroniser still holds the old value; the specification gave no
+       bound.
+     - low
+     - The specification now allows 1 for up to 3 APB cycles after the core
+       reset ends.
+     - bench reset tests of the patched bench
+   * - E5
+     - The outcome of a clear against a new error was stated only at an
+       internal edge, and "since" in the clear's rule could mean the write or
+       the fall of ``CONFIG_BUSY``.
+     - low
+     - The specification states the window at the ports: a beat sampled
+       before the write completes is cleared, one after ``CONFIG_BUSY`` has
+       read 0 stays set, and either outcome is allowed between.
+     - bench test of a clear meeting a new error
+   * - E6
+     - No timing stage follows the shift-mode repair and the incremental
+       route.
+     - low
+     - None in the stage. The whole sign-off of the ECO times both modes at
+       every corner on extracted parasitics, and a miss there fails the
+       ECO.
+     - whole sign-off of run ``fill_error``

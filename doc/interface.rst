@@ -377,8 +377,12 @@ equal to the OR of the two beats' ``l2_fill_error``, and the miss entry is
 freed. A freed ID can be requested again, and later beats with that ID belong
 to the new request.
 
+An accepted beat with ``l2_fill_error`` high also sets ``STATUS.FILL_ERROR``
+(from release 1.1).
+
 Any other beat is dropped, and sets ``STATUS.FILL_DROPPED``. A dropped beat
-never changes a slot's data or state and never frees an entry.
+never changes a slot's data or state, never frees an entry and never sets
+``STATUS.FILL_ERROR``.
 
 At the sustained rate the block takes one fill beat a cycle (27.2 GB/s at
 850 MHz) with an L2 latency of up to 24 cycles from the request transfer to
@@ -437,7 +441,8 @@ ignore writes. An access to an address not listed completes with
    * - ``0x004``
      - ``STATUS``
      - Bit 0 ``FILL_DROPPED``, read, write 1 to clear. Bit 1
-       ``CONFIG_BUSY``, read only.
+       ``CONFIG_BUSY``, read only. Bit 2 ``FILL_ERROR``, read, write 1 to
+       clear (from release 1.1; reserved in release 1.0).
 
 ``DISTANCE`` stores the value written, limited to the range 1 to 32: a write
 of 0 stores 1, and a write above 32 stores 32. The stored value is what reads
@@ -449,6 +454,17 @@ reset and reads 1 within 6 APB cycles after the first dropped beat. A write of 1
 is carried to the core with the configuration word; the bit reads 0 once
 ``CONFIG_BUSY`` has fallen, unless another beat was dropped since.
 
+``FILL_ERROR`` (from release 1.1) is set by a fill beat that is accepted
+with ``l2_fill_error`` high. A dropped beat never sets it, whatever its
+``l2_fill_error``. In every other respect it behaves as ``FILL_DROPPED``: it
+is held in the core domain, cleared by the core reset only or by a write of 1
+carried to the core with the configuration word, and read through a
+synchroniser, so it survives an APB reset and reads 1 within 6 APB cycles
+after the first errored beat is accepted. Once ``CONFIG_BUSY`` has fallen
+after a write of 1, the bit reads 0 unless another errored beat was accepted
+after that write completed. A write of 1 to both bits clears both in one transfer, and a write of 1
+to one of them leaves the other as it was.
+
 ``CONFIG_BUSY`` is 1 while a configuration transfer to the core is waiting or
 in progress. It need not read 1 on the first read after a write, because the
 transfer may already have ended.
@@ -456,10 +472,11 @@ transfer may already have ended.
 Configuration crossing
 ----------------------
 
-``ENABLE``, ``DISTANCE`` and a clear of ``FILL_DROPPED`` cross to the core as
-one word by a request and acknowledge handshake, with the word held stable in
+``ENABLE``, ``DISTANCE`` and the clears of ``FILL_DROPPED`` and
+``FILL_ERROR`` cross to the core as one word by a request and acknowledge handshake, with the word held stable in
 the APB domain while the request is high. A transfer starts after every
-write to ``CONTROL``, after a write of 1 to ``STATUS.FILL_DROPPED``, once after
+write to ``CONTROL``, after a write to ``STATUS`` with a 1 in
+``FILL_DROPPED`` or (from release 1.1) ``FILL_ERROR``, once after
 the APB reset ends, and whenever the core asks for the word after its own
 reset. A write during a transfer updates the register at once, and its value
 crosses in a second transfer after the first one ends, so the core always ends
@@ -472,9 +489,16 @@ within 9 APB cycles of the write when no other transfer is waiting.
 
 Three cases follow from the handshake. A clear written just before an APB
 reset, whose transfer has not started, is lost, and ``FILL_DROPPED`` stays
-set. A beat dropped while a clear is crossing may or may not be cleared by
-it. After a core reset, ``CONFIG_BUSY`` can read 0 for up to 3 APB cycles
-before the core's request for the word is seen.
+set, as does ``FILL_ERROR``. A beat dropped while a clear is crossing may or
+may not be cleared by it, and so may an errored beat accepted while a clear of
+``FILL_ERROR`` is crossing. Seen from the ports, a dropped or errored beat
+sampled before the edge that completes the write of 1 is cleared by it, and
+one sampled after a read has returned ``CONFIG_BUSY`` = 0 leaves its bit set.
+Between the two either outcome is allowed. Inside the core, a beat taken at
+the same edge as the clear always leaves its bit set. After a core reset, ``CONFIG_BUSY`` can read 0 for up to 3 APB cycles
+before the core's request for the word is seen, and ``FILL_DROPPED`` and
+``FILL_ERROR`` can still read 1 for up to 3 APB cycles after the reset ends,
+until the synchronisers carry the cleared bits.
 
 Sustained operation and latencies
 ---------------------------------

@@ -376,6 +376,7 @@ The repair (4.3 minutes)::
     worst slack max 29.99
     worst slack min 10.04
     eco: shift mode as signed off
+    worst slack max -5596.76
     worst slack min 12.98
     eco: 143 cells changed, 428 cells on their nets, 743 nets rerouted
 
@@ -384,10 +385,29 @@ The repair (4.3 minutes)::
 +3.3 ps in both function-mode passes with no buffer added (RSZ-0064), the
 placement estimates notwithstanding; its data is a 37 ps wire from the input
 buffer. The buffer beside it brought the worst function-mode hold to
-+10.0 ps in the repair's own view. (That session's shift-mode setup figure,
--5.6 ns, is not a sign-off figure: it comes from the shift constraints read
-over the function mode's in one session, and is left out above; sign-off
-times the shift mode alone, +4.57 ns at SS.)
++10.0 ps in the repair's own view.
+
+The shift-mode setup figure of that session, -5596.76 ps, is not the slack of
+any path. Sign-off times the shift mode alone and gives +4.57 ns at SS. The
+session reads ``constraints/shift.sdc`` over the function mode's
+constraints, and the shift file's ``at_mean_arrival`` first sees the core
+input ports still referenced to the function mode's pin
+(``u_filter/pass_line[26]$_DFF_P_/CLK``), which has no rising clock edge
+under the shift clocks, so those ports get no arrivals. When they are
+referenced to the shift mode's pin, OpenSTA propagates their arrivals
+incrementally. The 407 endpoints that then get their first paths (399 D and
+8 SI pins of port registers, whose checks the held scan enable disables)
+keep a required time of 0 in its running worst-slack and TNS totals. The
+worst is ``fill_data_q[15]$_DFF_P_/D``, with 5597.22 ps of arrival, a cached
+slack of -5597.22 ps and a true slack of infinity. In a scratch session on
+the signed-off database every endpoint's setup and hold slack equalled a
+fresh shift-only session's, pin for pin. ``report_checks -slack_max 0``
+found no path, and ``sta::arrivals_invalid`` turned the totals into +4570.99
+ps and 0 TNS. Hold was not affected there, with the worst at +12.55 ps in
+both sessions. The line is the session's own setup, not a constraint fault.
+Release 1.0's repair stage is left as it is, because its layout is signed
+off. The repair sessions of release 1.1 read the shift constraints alone, in
+a session of their own.
 
 The incremental route stopped after 14.1 minutes, again with::
 
