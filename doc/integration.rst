@@ -432,3 +432,76 @@ The timing model's port arcs pass through no macro, because every port is
 registered at its edge, but its clock latency shares the second item. The
 macros' power is the figure stated for each master and not a measurement, so
 the block's power and its static drop are estimates as well.
+
+Release 1.1
+-----------
+
+Release 1.1 (run ``fill_error``) adds ``STATUS.FILL_ERROR`` (bit 2) as an
+ECO on the layout of release 1.0 (*KATHAK-IPF release 1.1 change*). For the
+chip top, the following changes and nothing else:
+
+* ``apb_prdata[2]`` is the ``FILL_ERROR`` bit on a ``STATUS`` read and is no
+  longer held at 0, and ``apb_pwdata[2]`` is read on a write to ``STATUS``.
+  Software that wrote 1 to bit 2 of ``STATUS`` under release 1.0 now clears
+  ``FILL_ERROR``.
+* The APB clock's padding is one stage shorter, so the APB flops' latency
+  falls by 14 ps at FF to 23 ps at SS. The ``apb_pclk`` means below replace
+  those of release 1.0 in the port budgets of the APB edge.
+* The crossings' hold in ``shift`` changes with it, and so does the allowed
+  difference between the two clock pins.
+
+The LEF abstract and the pin order equal those of release 1.0, written by the
+same scripts from both databases, so the top needs no new floorplan or pin
+assignment. The timing models are new, and the SPEF, netlist and GDS are
+those of run ``fill_error``.
+
+.. list-table:: Clock latency at the block's registers, run ``fill_error`` (ps)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - ``clk`` mean
+     - ``clk`` earliest to latest (late)
+     - ``apb_pclk`` mean
+     - ``apb_pclk`` earliest to latest (late)
+   * - SS
+     - 295.2
+     - 296.9 to 344.1
+     - 306.5
+     - 323.6 to 326.5
+   * - TT
+     - 231.0
+     - 236.2 to 265.7
+     - 235.8
+     - 248.3 to 251.0
+   * - FF
+     - 196.1
+     - 198.4 to 225.8
+     - 196.1
+     - 206.1 to 208.7
+
+.. list-table:: Hold slack of the clock-domain crossings in ``shift``, run ``fill_error`` (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Direction
+     - SS
+     - TT
+     - FF
+   * - ``apb_pclk`` to ``clk`` (configuration word)
+     - +61.6
+     - +31.9
+     - +12.4
+   * - ``clk`` to ``apb_pclk`` (``FILL_ERROR`` bit)
+     - +58.6
+     - +40.2
+     - +24.8
+   * - ``scan_out[7]``
+     - +174.8
+     - +117.8
+     - +81.1
+
+At FF the ``apb_pclk`` pin may therefore lag the ``clk`` pin by at most
+24.8 ps and lead it by at most 12.4 ps in ``shift``. The hold slack inside
+the block is +20.0 ps at SS, +13.4 ps at TT and +8.7 ps at FF, the last on
+the L2 fill port register ``fill_data_q[208]``.

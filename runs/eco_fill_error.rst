@@ -1,0 +1,226 @@
+ECO ``fill_error`` (release 1.1)
+================================
+
+Run ``fill_error`` is release 1.1: the ``STATUS.FILL_ERROR`` change
+(*KATHAK-IPF release 1.1 change*) made as an ECO on the signed-off database
+of run ``base_eco``. It was built with ``make eco-fill-error`` at commit
+3facee7 on eight threads, beside a clean clone's ``make signoff``, and took
+50 minutes from the patch to the GDS. The figures below are from that run
+and its whole sign-off (``signoff run signoff/kathak_ipf_fill_error.toml``).
+
+Netlist patch
+-------------
+
+The patched RTL was synthesised with the flow's settings. Every module of
+that run differed from release 1.0's run, including modules whose RTL had
+not changed: compared endpoint by endpoint, 1,254 endpoints differed in
+structure and the patch would have copied 17,411 cells. A second synthesis
+of the unchanged RTL gave release 1.0's netlist exactly (0 endpoints
+changed), so the difference comes from the change itself, which moves Yosys's
+one name counter for the whole design and with it the order of ABC's input
+in every module. The ECO's netlist therefore takes the four changed modules
+from the patched run and the other 222 from release 1.0's run::
+
+    eco netlist: \ipf_apb_regs$kathak_ipf.u_apb from the patched run
+    eco netlist: \ipf_config_sync$kathak_ipf.u_apb.u_config_sync from the patched run
+    eco netlist: \ipf_sync$kathak_ipf.u_apb.u_config_sync.u_fill_error_sync from the patched run
+    eco netlist: kathak_ipf from the patched run
+    eco netlist: 4 of 226 modules from the patched run
+
+That left 39 endpoints whose cones differed in structure, because the
+patched run mapped the whole of the two changed modules again. Comparing
+cones of at most 22 inputs by their function over every input value left
+three::
+
+    eco patch: 3 endpoints changed, 6 new registers, 19 cells copied
+    eco patch: changed port/apb_prdata[2]
+    eco patch: changed u_apb/u_config_sync/fill_dropped_sticky$_SDFFE_PP0P_/D
+    eco patch: changed u_apb/u_config_sync/send_pending$_SDFF_PP1_/D
+
+The cone of ``fill_dropped_sticky`` has more than 22 inputs (it reads the
+miss table's beat flags), so it counts as changed on structure alone. Its
+copy reuses the miss table's nets, and equivalence proves it. The first
+attempt at the patch removed 176 of the clock tree's dummy loads
+(``clkload*``), whose outputs are unconnected by design, and stopped on
+EST-0104 before anything was written. The dead-cell sweep now only removes a
+cell whose output had loads in the start.
+
+Layout
+------
+
+::
+
+    eco: 27 cells added by the patch, 3 cells removed as dead
+    eco: APB flops 33.7 ps after the core's mean latency at SS, midway
+    eco: padding stage apb_clock_delay_12 removed (23.0 ps), APB flops about 10.7 ps from the core's mean
+    eco: u_apb/u_config_sync/fill_error_sticky$_SDFFE_PP0P_ joins chain 2 after u_buffer/g_slot\[26\].stored_line\[7\]$_DFF_P_
+    eco: u_buffer/g_slot\[2\].stored_line\[33\]$_DFF_P_ moves from chain 7 to chain 3 after u_buffer/g_slot\[19\].stored_line\[23\]$_DFF_P_
+    eco: chain 0 1180 flops
+    ...
+    eco: chain 7 1180 flops
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0032] Inserted 6 hold buffers.
+    eco: function mode after repair
+    worst slack max 32.91
+    worst slack min 10.16
+
+The offset of the APB flops comes from the clock report of the start
+(``scripts/clock_report.tcl`` at SS), which reads one corner, since the
+repair session holds both. A second stage would have put them 11 ps before
+the core's mean, no nearer than the 10.7 ps after it that one stage leaves,
+so one stage came out. Five APB flops joined chain 7, and four core flops of
+chain 7 moved to chains 3 to 6, so all eight chains hold 1,180 flops.
+
+The shift session read ``constraints/shift.sdc`` alone. Its first reading,
+before the resizer's own timing update, was lower than the resizer found::
+
+    eco: shift mode before repair
+    worst slack min 4.14
+    [INFO RSZ-0046] Found 5 endpoints with hold violations.
+    eco: shift mode after repair
+    worst slack min 10.95
+
+The resizer inserted no buffer there, and the cause of the lower first
+reading was not traced. Sign-off's figures below are the ones that count.
+Fill cells came back under their own names except 54 under new cells, and 79
+new fill cells took the remaining gaps.
+
+Route
+-----
+
+The incremental route stopped twice with DRT-1231, on untouched pins::
+
+    eco route: round 1, wires of 0 nets removed around earlier failing pins
+    eco route: 79 nets to route
+    [ERROR DRT-1231] Pin u_tags/miss_line\[34\]$_DFF_P_/SE does not have access point
+    eco route: round 2, wires of 51 nets removed around earlier failing pins
+    eco route: 130 nets to route
+    [ERROR DRT-1231] Pin u_filter/g_entry\[34\].line\[12\]$_DFF_P_/D does not have access point
+    eco route: round 3, wires of 125 nets removed around earlier failing pins
+    eco route: 204 nets to route
+    eco route: 0 markers
+
+The first pin is the one that stopped release 1.0's repair route, and the
+same 51 nets lie around it as in that record's scratch route. The second
+stopped the route in its second optimisation iteration. The third round
+ended with 0 markers. The violation counts after each iteration were 517 and
+97 in round 2 before it stopped, and 718, 108, 98, 5, 5 and 0 in round 3. The rounds took 7, 15 and 17
+minutes. No round routed every net again.
+
+Before and after
+----------------
+
+Sign-off figures of run ``base_eco`` (the second clean clone's ``make
+signoff``) and of run ``fill_error``. Slack is the worst of each mode and
+corner in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - ``base_eco``
+     - ``fill_error``
+   * - Cells added, removed, resized, moved
+     - 
+     - 35, 6, 0, 0
+   * - Nets rerouted
+     - 
+     - 224
+   * - Setup ``func`` SS / TT / FF
+     - +32.9 / +218.9 / +276.2
+     - +32.8 / +218.9 / +276.1
+   * - Setup ``shift`` SS / TT / FF
+     - +4565.8 / +4682.9 / +4740.2
+     - +4565.7 / +4682.9 / +4740.1
+   * - Hold ``func`` SS / TT / FF
+     - +20.0 / +13.4 / +6.1
+     - +20.0 / +13.4 / +8.7
+   * - Hold ``shift`` SS / TT / FF
+     - +20.0 / +13.4 / +6.1
+     - +20.0 / +13.4 / +8.7
+   * - Clock skew at SS, FF (project's report)
+     - 47.1, 27.4
+     - 47.2, 27.4
+   * - Insertion delay at SS, core
+     - 344.1
+     - 344.1
+   * - Latest APB sink at SS
+     - 349.6
+     - 326.5
+   * - APB flops after the core's mean latency at SS, midway
+     - 33.7
+     - 11.3
+   * - Hold buffers (share of standard-cell area)
+     - 4,004 (5.94%)
+     - 4,011 (5.95%)
+   * - Standard cells, SLVT share
+     - 38,850, 16.7%
+     - 38,880, 16.7%
+   * - Power on the workload
+     - 118.0 mW
+     - 118.0 mW
+
+The worst FF hold path of ``base_eco`` (a tag macro's data input) is no
+longer the worst. The worst is now the L2 fill port register
+``fill_data_q[208]`` at +8.7 ps. Hold of the crossings in ``shift``
+(``scripts/crossing_hold.tcl``, ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Crossing
+     - SS
+     - TT
+     - FF
+   * - ``apb_pclk`` to ``clk``, ``base_eco``
+     - +69.8
+     - +39.3
+     - +18.1
+   * - ``apb_pclk`` to ``clk``, ``fill_error``
+     - +61.6
+     - +31.9
+     - +12.4
+   * - ``clk`` to ``apb_pclk``, ``base_eco``
+     - +64.8
+     - +41.2
+     - +25.8
+   * - ``clk`` to ``apb_pclk``, ``fill_error``
+     - +58.6
+     - +40.2
+     - +24.8
+   * - ``scan_out[7]``, ``base_eco``
+     - +196.2
+     - +134.4
+     - +95.5
+   * - ``scan_out[7]``, ``fill_error``
+     - +174.8
+     - +117.8
+     - +81.1
+
+Sign-off
+--------
+
+The first whole sign-off of the run passed every check but the record, which
+had no row for this configuration yet::
+
+    PASS  frozen       6 of 6 items passed, 74 s
+            note: placement: frozen.except allows 5 changes
+            note: clock_tree: frozen.except allows 8 changes
+    PASS  slack        36 of 36 items passed, 219 s
+    PASS  equiv        6 of 6 items passed, 484 s
+    PASS  crossings    7 of 7 items passed, 208 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for kathak_ipf_fill_error: run once with --record, and commit it
+    SIGNOFF FAIL kathak_ipf_fill_error (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+What was not done or not checked
+--------------------------------
+
+- The tie cell that held ``apb_prdata[2]`` is disconnected but left in place,
+  with its output unconnected. The sweep keeps cells whose outputs had no
+  load in the start.
+- The repair sessions time nothing after the route. The whole sign-off is
+  the timing of the routed ECO.
+- The lower first hold reading of the shift session (4.14 ps) was not traced.
