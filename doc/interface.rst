@@ -462,8 +462,10 @@ carried to the core with the configuration word, and read through a
 synchroniser, so it survives an APB reset and reads 1 within 6 APB cycles
 after the first errored beat is accepted. Once ``CONFIG_BUSY`` has fallen
 after a write of 1, the bit reads 0 unless another errored beat was accepted
-after that write completed. A write of 1 to both bits clears both in one transfer, and a write of 1
-to one of them leaves the other as it was.
+after that write completed. A write of 1 to both bits clears both in one
+transfer, and a write of 1 to one of them leaves the other as it was. The
+synchronisers that carry both bits to the APB domain are not reset, so from
+the first cycle after an APB reset both bits read as the core holds them.
 
 ``CONFIG_BUSY`` is 1 while a configuration transfer to the core is waiting or
 in progress. It need not read 1 on the first read after a write, because the

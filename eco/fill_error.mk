@@ -15,7 +15,7 @@ ECO_SIGNOFF = signoff run signoff/kathak_ipf_$(ECO_NAME).toml
 eco-fill-error-src:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/scripts
-	cp -r rtl tb model models constraints design.json $(ECO_SRC)/
+	cp -r rtl tb model models constraints tests design.json $(ECO_SRC)/
 	cp scripts/* $(ECO_SRC)/scripts/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	sed -E 's#"(rtl|tb|model)/#"$(ECO_SRC)/\1/#g; s#"inc": \["tb"\]#"inc": ["$(ECO_SRC)/tb"]#' \

@@ -21,7 +21,6 @@ set new_cells {}
 foreach name $eco_nets {
     odb::dbNet_create $block $name
 }
-set scan_enable {}
 foreach register $eco_registers {
     lassign $register name master pins sibling
     set inst [odb::dbInst_create $block [scan_master $master] $name]
@@ -99,7 +98,7 @@ read_parasitics
 # The delay chain at the APB clock's root was sized before the routed tree
 # and puts the APB flops past the core's mean latency at SS. Its stages
 # nearest the port come out until the APB mean latency is nearest the core's.
-set padding [trim_apb_padding $::env(ECO_APB_OFFSET_PS)]
+trim_apb_padding $::env(ECO_APB_OFFSET_PS)
 
 # scan
 # The new flops join chains so that the eight chains still differ by at most

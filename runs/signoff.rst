@@ -684,3 +684,22 @@ Its clock tree database had the same SHA-1 again, its full route went
 through the same marker counts, and the layout picture and the pin order
 that it wrote were unchanged in the clone. The flow's detailed route took
 32.9 minutes and the repair's full route 32.1.
+
+Third rebuild from a clean clone, before release 1.1
+----------------------------------------------------
+
+Release 1.0 must still rebuild once the ECO of release 1.1 is in place.
+``git clone`` of commit 739f51b into a new folder, with ``build/`` a link to
+an empty folder, and ``make signoff`` rebuilt runs ``base`` and ``base_eco``
+and gave SIGNOFF PASS against the record, with every own check and view
+passing, in 102.6 minutes (beside the ECO's own runs, eight threads each)::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS kathak_ipf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    idle_power: 4.4% of the sustained standard-cell power (0.608 of 13.951 mW, typical corner, netlist 6_final.v), limit 15.0%: PASS
+    scan_shift_sim: PASS, 9434 flops in 8 chains, 2460 shift cycles
+
+Its clock tree database had the same SHA-1 as before (e509e3ad). The
+release 1.1 commits add files and targets and change no input of these
+stages, so this is also the rebuild of release 1.0 from the current flow;
+the same clone then built release 1.1 (*ECO fill_error (release 1.1)*).
