@@ -45,6 +45,59 @@ attempt at the patch removed 176 of the clock tree's dummy loads
 EST-0104 before anything was written. The dead-cell sweep now only removes a
 cell whose output had loads in the start.
 
+Bench
+-----
+
+The bench and model patches were written from the changed specification by
+someone other than the RTL's author. The directed tests sit in existing runs,
+because the bench already has the twelve runs that the sign-off allows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Test
+     - Case
+     - Run
+   * - ``error_in_traffic``
+     - first errored beat in a 40-line stream, read back to back
+     - ``review_fill``
+   * - ``error_on_dropped_beats``
+     - errored beats for two free IDs, one before its request transfer and a
+       repeated beat: ``FILL_ERROR`` reads 0 and ``FILL_DROPPED`` 1
+     - ``review_fill``
+   * - ``error_clears``
+     - writes of 0 and of every bit but 0 and 2 clear nothing; 0x4 and 0x1
+       clear only their bit; 0x5 clears both; a later ``CONTROL`` transfer
+       carries no clear; a clear written during a transfer crosses after it
+     - ``config``
+   * - ``error_across_apb_reset``
+     - both bits survive, read in the first cycle after the reset ends
+     - ``reset_apb``
+   * - ``error_across_core_reset``
+     - the core reset clears the bit; an errored beat in the first cycle after
+       it is dropped
+     - ``reset_core``
+   * - ``error_clear_race``
+     - an errored beat released at each of 36 core cycles around a clear
+     - ``crossing``
+   * - ``error_clear_at_apb_reset``
+     - a clear written just before an APB reset may be lost, the next is not
+     - ``crossing``
+
+Every ``STATUS`` read of every run checks bit 2 against the specification,
+and so does the reference model on every run's port trace. In the race test,
+7 beats landed before the write, 17 while the clear crossed (4 stayed set, 13
+were cleared) and 12 after it. All 12 runs pass in about 2.5 s, and the model
+check agreed with 103,774 transactions. On the patched RTL, coverage is 100%
+of lines and branches, and 28 of 30 mutants and 18 of 20 in control logic
+were caught. The four survivors are release 1.0's (``runs/bench.rst``), with
+the control numbers moved up by one. Only two drawn mutants touch the new
+logic, and both were caught, so the new RTL was also broken 14 ways by hand
+in scratch copies. The bench caught 13. The one it misses lets a clear win
+over a beat taken at the same core edge, which the specification states but
+no port shows: the capture edge lies 13 to 15 ns after the write.
+
 Layout
 ------
 
@@ -215,6 +268,18 @@ had no row for this configuration yet::
             error run: runs/signoff.csv has no row for kathak_ipf_fill_error: run once with --record, and commit it
     SIGNOFF FAIL kathak_ipf_fill_error (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
+After the bench and model patches were final, the record run
+(``--record``) on the same database gave SIGNOFF PASS and wrote the
+configuration's 21 figures to ``runs/signoff.csv``::
+
+    PASS  mutants      2 of 2 items passed, 650 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS kathak_ipf_fill_error: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Static drop stayed at 1.49% on VDD and 1.76% on VSS, clock-pin slew at TT
+at 38.3 ps, and the DRC deck found nothing in the sampled windows.
+
 What was not done or not checked
 --------------------------------
 
@@ -224,3 +289,9 @@ What was not done or not checked
 - The repair sessions time nothing after the route. The whole sign-off is
   the timing of the routed ECO.
 - The lower first hold reading of the shift session (4.14 ps) was not traced.
+- No test sees the outcome at the core edge of a clear, which a hand mutant
+  showed. The bench may not reach inside the design, and the RTL carries no
+  assertion for it.
+- The bench counts APB cycles on falling edges, so its 6-cycle read bound can
+  fall due after 5 rising edges (inherited from release 1.0's check of
+  ``FILL_DROPPED``). The RTL needs about 3.

@@ -10,10 +10,10 @@ cycle. An APB slave on its own clock sets the enable and the prefetch
 distance. The block is one flat level in ASAP7 at 850 MHz (SS, 0.63 V,
 100 C), with 17 SRAM macros, and the die carries 96 copies.
 
-![Routed KATHAK-IPF, run base_eco](runs/layout.png)
+![Routed KATHAK-IPF, run fill_error](runs/layout.png)
 
-Signed-off layout of run `base_eco` (`runs/layout.png`, drawn by `make
-layout-picture` with `flow/layout_picture.py`): macros labelled from their
+Layout of release 1.1, run `fill_error` (`runs/layout.png`, drawn by
+`flow/layout_picture.py` from its GDS): macros labelled from their
 instance names, logic-cell density in blue (darker is denser, in steps of
 10%), signal wires on M2 to M7 in pale colours, supply grid not drawn. The tag
 macros lie along the south-west, the buffer macros along the north and the
@@ -37,6 +37,22 @@ same layout and gave SIGNOFF PASS, with every own check and view passing, in
 equals run `r4_eco` of the same flow, built on another machine, figure for
 figure (`runs/signoff.rst`). The views, pin order, clock report and
 integration notes are those of run `base_eco`.
+
+**Release 1.1** adds `STATUS.FILL_ERROR`, which software reads to see that L2
+returned a line with an error (*KATHAK-IPF interface*, section Registers). It
+is an ECO on the signed-off layout of run `base_eco` (*KATHAK-IPF release 1.1
+change*, `doc/eco_fill_error.rst`): the RTL, testbench and reference model
+changes are patches in `eco/fill_error/`, and `make eco-release`, run after
+`make signoff`, builds run `fill_error` from the database of `base_eco` with 35
+cells added, 6 removed, none moved and 224 nets routed again. `rtl/`, the
+flow of release 1.0 and `make signoff` are unchanged, so release 1.0 still
+rebuilds: `make signoff` in a clean clone at 739f51b, with an empty build
+folder, rebuilt `base_eco` and gave SIGNOFF PASS against its record, and the
+record run of release 1.1 compares `base_eco` too.
+
+**Status of release 1.1: signed off.** The whole sign-off of run
+`fill_error` with `--record` gave SIGNOFF PASS with 29 checks passed and
+wrote the configuration's rows of `runs/signoff.csv`.
 
 RTL freeze: the RTL is frozen at commit fc5006b (`rtl/` unchanged since).
 The outline is core 175.392 x 116.910 um and die 179.712 x 121.230 um.
@@ -81,6 +97,35 @@ run in `make signoff`; the own checks are those of the same `make signoff`
 Figures that rest on the SRAM views are estimates, because the kit ships only
 typical views for the three macros.
 
+Release 1.1: targets and measured results
+-----------------------------------------
+
+Every figure is from run `fill_error` (ECO flow at commit 3facee7, on the
+database of run `base_eco`), from its whole sign-off (`signoff run
+signoff/kathak_ipf_fill_error.toml`) or from `make eco-fill-error-checks`.
+Rows that the ECO does not change (outline, utilization, IR drop, DRC) are
+those of the table above, and the whole sign-off checked them again.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Probe rate, fill rate, latencies | as in release 1.0 | 1.000, 27.21 GB/s, 6 and 3 cycles | bench, whole sign-off |
+| RTL coverage, patched RTL | 90% of lines and branches | 100% and 100% | whole sign-off |
+| Mutants caught, patched RTL | 85% of 30, 70% of 20 in control | 93.3% and 90.0% (the four survivors of release 1.0) | whole sign-off |
+| Setup, `func` | slack at least 0 | +32.8 ps at SS (TT +218.9, FF +276.1) | whole sign-off |
+| Hold, `func` and `shift` | slack at least 0 | +20.0 ps at SS, +13.4 ps at TT, +8.7 ps at FF | whole sign-off |
+| Setup, `shift` | slack at least 0 | +4.57 ns at SS | whole sign-off |
+| Hold of the crossings and `scan_out[7]` in `shift` | slack at least 0 | worst +12.4 ps at FF (APB to core), `doc/integration.rst`, section Release 1.1 | `scripts/crossing_hold.tcl` |
+| Clock skew | at most 80 ps | 47.2 ps at SS, 27.4 ps at FF | `make eco-fill-error-checks`, `runs/clock_report_fill_error.rst` |
+| Clock insertion delay | at most 350 ps | 344.1 ps at SS (APB flops up to 326.5 ps, was 349.6) | as above |
+| Hold buffers | under 10% of standard-cell area | 5.95% (4,011 buffers) | as above |
+| Idle standard-cell power | at most 15% | 4.4% (0.610 of 13.953 mW) | as above |
+| SLVT share of cells | at most 25% | 16.7% of 38,880 | as above |
+| Scan | eight chains of near-equal length | 8 chains of 1,180 flops; shift simulation passes (9,440 flops, 2,460 cycles) | as above |
+| Four-state reset | no control output unknown | patched RTL and final netlist pass (0 of 258 unknown) | as above |
+| ECO size | a few dozen cells added, no start cell moved, a few hundred nets rerouted | 35 added, 6 removed, 0 resized, 0 moved, 224 nets | `frozen` and goals, whole sign-off |
+| Abstract and pin order | equal to release 1.0's | equal | `make eco-fill-error-views` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in the record run (29 checks passed, the record written) | `runs/eco_fill_error.rst` |
+
 What is open
 ------------
 
@@ -123,6 +168,7 @@ The test command, which CI runs, is
 
 It runs the function checks of `signoff` (lock, design description, bench,
 coverage and mutants) on the RTL, the reference model against the bench's port trace, the
+lock, design and bench checks of release 1.1's patched copy with its model check, the
 flow through global placement with the floorplan check, and `signoff`'s
 early constraint check on the placed database. In a fresh clone with an
 empty HOME it took 607 s. Other targets:
@@ -138,6 +184,11 @@ empty HOME it took 607 s. Other targets:
 | `make check-clock`, `check-vt`, `check-hold-buffers`, `check-idle-power`, `check-reset-x` | the targets that `signoff` does not measure (`CHECK_STAGE` picks the stage, default `6_final`); each has a `-fails` twin |
 | `make views`, `make pin-order` | the hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC) in `build/views/`, with a check of each timing model against the block, and `doc/pin_order.rst` (`VIEWS_RESULTS` picks the run) |
 | `make clock-branches` | the gating branches of a clock report, slowest clock-pin slew first |
+| `make eco-fill-error-src`, `make eco-fill-error-bench` | the patched copy of release 1.1 in `build/eco/fill_error/src`, and its lock, design and bench checks with the model check |
+| `make eco-fill-error` | the ECO of release 1.1 on the database of `base_eco`: synthesis of the patched RTL, the ECO's netlist, the patch, repair, incremental route and GDS, as run `fill_error` |
+| `make eco-fill-error-signoff` | the whole `signoff` of run `fill_error`, the own checks on its database (from the patched copy) and its views, with the abstract and pin order compared with release 1.0's |
+| `make eco-release` | `make eco-fill-error` and `make eco-fill-error-signoff`, after `make signoff` in the same checkout |
+| `make check-crossing-hold-fails` | shows the crossing hold check failing on a bad input |
 
 The block is flat, so there is no hierarchy to time flat.
 
@@ -150,7 +201,9 @@ Documents
   ordering case.
 - `doc/design_review.rst`: the faults found in the plan, their fixes and the
   tests that cover them.
-- `doc/integration.rst`: notes for chip integration.
+- `doc/integration.rst`: notes for chip integration, with what release 1.1
+  changes for the chip top.
+- `doc/eco_fill_error.rst`: the plan of the release 1.1 change.
 - `doc/pin_order.rst`: every pin with its edge, layer and position, generated
   from the routed database.
 - `runs/`: the run table (`runs/runs.csv`) and a record of each run that
