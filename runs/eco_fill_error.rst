@@ -280,6 +280,16 @@ configuration's 21 figures to ``runs/signoff.csv``::
 Static drop stayed at 1.49% on VDD and 1.76% on VSS, clock-pin slew at TT
 at 38.3 ps, and the DRC deck found nothing in the sampled windows.
 
+The release run (``--release``) at commit 02aed15, on the same database,
+compared the committed record::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS kathak_ipf_fill_error: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make ci`` in a fresh clone of 02aed15, with an empty HOME and no
+environment, passed in 756 s, the patched copy's lock, design and bench
+checks and its model check included.
+
 What was not done or not checked
 --------------------------------
 

@@ -52,7 +52,11 @@ record run of release 1.1 compares `base_eco` too.
 
 **Status of release 1.1: signed off.** The whole sign-off of run
 `fill_error` with `--record` gave SIGNOFF PASS with 29 checks passed and
-wrote the configuration's rows of `runs/signoff.csv`.
+wrote the configuration's rows of `runs/signoff.csv`. The release run
+(`signoff run signoff/kathak_ipf_fill_error.toml --release`) at commit
+02aed15 gave SIGNOFF PASS with 30 checks passed and the record within its
+bounds. Release 1.1 is commit 02aed15, and the commits after it change
+documents only.
 
 RTL freeze: the RTL is frozen at commit fc5006b (`rtl/` unchanged since).
 The outline is core 175.392 x 116.910 um and die 179.712 x 121.230 um.
@@ -124,7 +128,7 @@ those of the table above, and the whole sign-off checked them again.
 | Four-state reset | no control output unknown | patched RTL and final netlist pass (0 of 258 unknown) | as above |
 | ECO size | a few dozen cells added, no start cell moved, a few hundred nets rerouted | 35 added, 6 removed, 0 resized, 0 moved, 224 nets | `frozen` and goals, whole sign-off |
 | Abstract and pin order | equal to release 1.0's | equal | `make eco-fill-error-views` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS in the record run (29 checks passed, the record written) | `runs/eco_fill_error.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in the record run and in the release run at 02aed15 (30 checks passed, none open) | `runs/eco_fill_error.rst` |
 
 What is open
 ------------
@@ -151,8 +155,22 @@ where named:
   estimate. The timing model was not read by a top-level timer, and the LEF
   abstract was not placed in a top (`runs/timing_model.rst`).
 
+Release 1.1 adds these (`runs/eco_fill_error.rst`):
+
+- The incremental route of the ECO stopped twice with DRT-1231 on pins that
+  the change did not touch, and the third round, with the wires around both
+  pins removed, ended clean. The rounds took 39 minutes together.
+- No test sees the outcome at the core edge where a clear meets a new error,
+  which the specification states but no port shows. A hand mutant in which
+  the clear wins there passes every run.
+- The tie cell that held `apb_prdata[2]` is left in place with its output
+  unconnected.
+- The netlist patch compares cones of more than 22 inputs by structure only,
+  so it copied the cone of `fill_dropped_sticky`, whose function is
+  unchanged. Equivalence proves the result.
+
 `runs/signoff.csv` is written by `signoff run ... --record` and holds the
-figures that later runs are compared with.
+figures that later runs are compared with, one set for each configuration.
 
 Building and testing
 --------------------
@@ -170,8 +188,9 @@ It runs the function checks of `signoff` (lock, design description, bench,
 coverage and mutants) on the RTL, the reference model against the bench's port trace, the
 lock, design and bench checks of release 1.1's patched copy with its model check, the
 flow through global placement with the floorplan check, and `signoff`'s
-early constraint check on the placed database. In a fresh clone with an
-empty HOME it took 607 s. Other targets:
+early constraint check on the placed database. In a fresh clone at commit
+02aed15 with an empty HOME and no environment it passed in 756 s, beside a
+route of eight threads. Other targets:
 
 | Target | What it does |
 |---|---|
