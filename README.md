@@ -47,8 +47,8 @@ changes are patches in `eco/fill_error/`, and `make eco-release`, run after
 cells added, 6 removed, none moved and 224 nets routed again. `rtl/`, the
 flow of release 1.0 and `make signoff` are unchanged, so release 1.0 still
 rebuilds: `make signoff` in a clean clone at 739f51b, with an empty build
-folder, rebuilt `base_eco` and gave SIGNOFF PASS against its record, and the
-record run of release 1.1 compares `base_eco` too.
+folder, rebuilt `base_eco` and gave SIGNOFF PASS against its record in 103
+minutes (`runs/signoff.rst`, section Third rebuild from a clean clone).
 
 **Status of release 1.1: signed off.** The whole sign-off of run
 `fill_error` with `--record` gave SIGNOFF PASS with 29 checks passed and
