@@ -214,8 +214,9 @@ corner in ps.
      - 118.0 mW
      - 118.0 mW
 
-The worst FF hold path of ``base_eco`` (a tag macro's data input) is no
-longer the worst. The worst is now the L2 fill port register
+``make check-crossing-hold-fails`` shows the crossing check failing once, with
+a margin of 1 ns at FF. The worst FF hold path of ``base_eco`` (a tag
+macro's data input) is no longer the worst. The worst is now the L2 fill port register
 ``fill_data_q[208]`` at +8.7 ps. Hold of the crossings in ``shift``
 (``scripts/crossing_hold.tcl``, ps):
 
@@ -289,6 +290,21 @@ compared the committed record::
 ``make ci`` in a fresh clone of 02aed15, with an empty HOME and no
 environment, passed in 756 s, the patched copy's lock, design and bench
 checks and its model check included.
+
+Views
+-----
+
+``make eco-fill-error-views`` built the GDS, the LEF abstract, the Liberty
+models at SS, TT and FF, the netlist, the SPEF and both SDC files of run
+``fill_error`` into ``build/views_fill_error/``. Each timing model lies
+within 2.9, 3.2 and 3.6 ps of the block at SS, TT and FF, and two ports that
+had no arc in release 1.0 (``apb_pwdata[2]``, ``apb_prdata[2]``) now have
+one. The abstract and the pin order, written by the same scripts from both
+databases, are equal byte for byte::
+
+    cmp build/views_base_eco/kathak_ipf.lef build/views_fill_error/kathak_ipf.lef
+    cmp build/views_base_eco/pin_order.rst build/views_fill_error/pin_order.rst
+    views: abstract and pin order of fill_error equal those of base_eco
 
 What was not done or not checked
 --------------------------------
