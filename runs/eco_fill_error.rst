@@ -291,6 +291,30 @@ compared the committed record::
 environment, passed in 756 s, the patched copy's lock, design and bench
 checks and its model check included.
 
+Rebuild from a clean clone
+--------------------------
+
+In the third clean clone of *Whole sign-off runs* (commit 739f51b, build
+folder empty, after its ``make signoff``), the checkout was brought to commit
+02aed15 and ``make eco-release`` rebuilt release 1.1 from that clone's own
+``base_eco``. It took 75.3 minutes, exited with status 0 and changed no
+committed file. The route went through the same rounds, pins and nets (79,
+130 and 204 nets, 0 markers in round 3), and the final DEF equals this run's
+line for line but for its date. Its sign-off compared the committed record,
+and every own check and view passed::
+
+    SIGNOFF PASS kathak_ipf_fill_error: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    clock_report: slow: skew 47.2 ps (limit 80.0), insertion delay 344.1 ps (limit 350.0) over 9415 sinks, see build/checks/fill_error/clock_report_slow.rpt: PASS
+    idle_power: 4.4% of the sustained standard-cell power (0.610 of 13.953 mW, typical corner, netlist 6_final.v), limit 15.0%: PASS
+    scan_shift_sim: PASS, 9440 flops in 8 chains, 2460 shift cycles
+    crossing_hold: fast: margin 0.0 ps, build/checks/fill_error/crossing_hold_fast.rpt: PASS
+    views: abstract and pin order of fill_error equal those of base_eco
+
+The run ``fill_error`` of these records was built with the ECO scripts of
+commit 3facee7. The commits up to 02aed15 moved a repeated placement loop
+into a procedure and dropped two unused lines, and the clean clone's equal
+DEF shows that they changed nothing.
+
 Views
 -----
 

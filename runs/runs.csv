@@ -51,3 +51,4 @@ fill_error,96,ECO of release 1.1 on base_eco through GDS and whole sign-off (all
 base_eco_clean3,96,make signoff in a third clean clone at 739f51b (SIGNOFF PASS; own checks and views pass),32.9,0.0,6.1,0,0,11966,58,38850,signoff.rst
 fill_error_record,96,whole sign-off of fill_error with --record (PASS),32.8,0.0,8.7,0,0,11970,58,38880,eco_fill_error.rst
 fill_error_release,96,release run of fill_error at 02aed15 (SIGNOFF PASS; record 23 of 23),32.8,0.0,8.7,0,0,11970,58,38880,eco_fill_error.rst
+fill_error_clean3,96,make eco-release in the third clean clone at 02aed15 after its make signoff (SIGNOFF PASS; own checks and views pass; DEF equal),32.8,0.0,8.7,0,0,11970,58,38880,eco_fill_error.rst

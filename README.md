@@ -56,7 +56,10 @@ wrote the configuration's rows of `runs/signoff.csv`. The release run
 (`signoff run signoff/kathak_ipf_fill_error.toml --release`) at commit
 02aed15 gave SIGNOFF PASS with 30 checks passed and the record within its
 bounds. Release 1.1 is commit 02aed15, and the commits after it change
-documents only.
+documents only. In the clean clone that had rebuilt release 1.0, `make
+eco-release` at 02aed15 rebuilt run `fill_error` with a DEF equal to the
+signed-off one and gave SIGNOFF PASS against the record, with every own check
+and view passing, in 75 minutes.
 
 RTL freeze: the RTL is frozen at commit fc5006b (`rtl/` unchanged since).
 The outline is core 175.392 x 116.910 um and die 179.712 x 121.230 um.
@@ -105,7 +108,7 @@ Release 1.1: targets and measured results
 -----------------------------------------
 
 Every figure is from run `fill_error` (ECO flow at commit 3facee7, on the
-database of run `base_eco`), from its whole sign-off (`signoff run
+database of run `base_eco`; rebuilt equal at 02aed15), from its whole sign-off (`signoff run
 signoff/kathak_ipf_fill_error.toml`) or from `make eco-fill-error-checks`.
 Rows that the ECO does not change (outline, utilization, IR drop, DRC) are
 those of the table above, and the whole sign-off checked them again.
