@@ -91,8 +91,8 @@ and so does the reference model on every run's port trace. In the race test,
 were cleared) and 12 after it. All 12 runs pass in about 2.5 s, and the model
 check agreed with 103,774 transactions. On the patched RTL, coverage is 100%
 of lines and branches, and 28 of 30 mutants and 18 of 20 in control logic
-were caught. The four survivors are release 1.0's (``runs/bench.rst``), with
-the control numbers moved up by one. Only two drawn mutants touch the new
+were caught. The four survivors are release 1.0's (*Bench, coverage and
+mutants on the RTL*), with the control numbers moved up by one. Only two drawn mutants touch the new
 logic, and both were caught, so the new RTL was also broken 14 ways by hand
 in scratch copies. The bench caught 13. The one it misses lets a clear win
 over a beat taken at the same core edge, which the specification states but
