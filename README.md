@@ -35,8 +35,9 @@ in a second clean clone at 94415a9, with an empty build folder, rebuilt the
 same layout and gave SIGNOFF PASS, with every own check and view passing, in
 148 minutes. Run `base_eco`
 equals run `r4_eco` of the same flow, built on another machine, figure for
-figure (`runs/signoff.rst`). The views, pin order, clock report and
-integration notes are those of run `base_eco`.
+figure (`runs/signoff.rst`). Release 1.0's views, pin order and clock report
+are those of run `base_eco`, and the integration notes give release 1.1's
+changes in a section of their own.
 
 **Release 1.1** adds `STATUS.FILL_ERROR`, which software reads to see that L2
 returned a line with an error (*KATHAK-IPF interface*, section Registers). It
@@ -108,8 +109,9 @@ Release 1.1: targets and measured results
 -----------------------------------------
 
 Every figure is from run `fill_error` (ECO flow at commit 3facee7, on the
-database of run `base_eco`; rebuilt equal at 02aed15), from its whole sign-off (`signoff run
-signoff/kathak_ipf_fill_error.toml`) or from `make eco-fill-error-checks`.
+database of run `base_eco`, and rebuilt equal at 02aed15), from its whole
+sign-off (`signoff run signoff/kathak_ipf_fill_error.toml`) or from `make
+eco-fill-error-checks`.
 Rows that the ECO does not change (outline, utilization, IR drop, DRC) are
 those of the table above, and the whole sign-off checked them again.
 
