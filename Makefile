@@ -40,6 +40,7 @@ ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_function
 	python3 scripts/model_check.py
 	$(MAKE) eco-fill-error-bench
+	signoff validate signoff/kathak_ipf_leakage.toml
 
 synth:
 	$(ORFS) synth
@@ -162,3 +163,4 @@ signoff-only: scan-shift layout-picture
 include scripts/checks.mk
 include scripts/views.mk
 include eco/fill_error.mk
+include eco/leakage.mk
