@@ -15,7 +15,7 @@ LEAKAGE_SIGNOFF = signoff run signoff/kathak_ipf_$(LEAKAGE_RUN).toml
 
 .PHONY: eco-leakage eco-leakage-swap eco-leakage-final eco-leakage-signoff eco-leakage-checks \
 	eco-leakage-compare eco-leakage-views eco-leakage-picture eco-leakage-release \
-	check-leakage-compare-fails
+	check-leakage-compare-fails check-timing-summary-fails
 
 eco-leakage: eco-leakage-swap eco-leakage-final
 
@@ -103,3 +103,10 @@ check-leakage-compare-fails:
 		$(LEAKAGE_RESULTS)/6_leakage_swaps.tsv $(LEAKAGE_CHECKS)/fails/summary.rst --target 90 \
 		> $(LEAKAGE_CHECKS)/fails/compare_tight.log
 	grep "^leakage_compare: TT leakage fell .*target 90.0%: FAIL$$" $(LEAKAGE_CHECKS)/fails/compare_tight.log
+
+# the violation count once on a bad input: a 100 ps slew limit
+check-timing-summary-fails:
+	mkdir -p $(LEAKAGE_CHECKS)/fails
+	scripts/timing_summary.tcl $(LEAKAGE_RESULTS)/6_final.odb func slow $(LEAKAGE_RESULTS)/6_final.spef \
+		$(LEAKAGE_CHECKS)/fails/timing_tight.rpt -max_transition 100 > $(LEAKAGE_CHECKS)/fails/timing_tight.log
+	grep -E "^slew, capacitance and fanout violations: [1-9][0-9]*$$" $(LEAKAGE_CHECKS)/fails/timing_tight.rpt

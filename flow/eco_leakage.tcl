@@ -94,10 +94,23 @@ timing_summary before
 set start_slack [endpoints_under [expr {$setup_floor + 10.0}]]
 set_max_transition $slew_limit [current_design]
 set start_slew [dict create]
-with_output_to_variable report { report_check_types -max_slew -violators }
-foreach line [split $report \n] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-} $line -> pin slew]} { dict set start_slew $pin $slew }
+# pins over a limit, from the checker's report, which must all be read
+proc violators {checks} {
+    sta::redirect_string_begin
+    report_check_types {*}$checks -violators
+    set report [sta::redirect_string_end]
+    set result {}
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin value]} {
+            lappend result $pin $value
+        } elseif {[string match *VIOLATED* $line]} {
+            error "leakage: unread line of the limit report: $line"
+        }
+    }
+    return $result
 }
+
+foreach {pin slew} [violators -max_slew] { dict set start_slew $pin $slew }
 puts "leakage: [dict size $start_slew] pins over the $slew_limit ps slew bound before the swaps"
 if {[sta::max_capacitance_violation_count] != 0} { error "leakage: capacitance limits already broken" }
 
@@ -142,9 +155,7 @@ proc repair {swapped_name} {
             }
             if {!$found} { error "leakage: $endpoint at $slack ps has no swapped cell on its worst path" }
         }
-        with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
-        foreach line [split $report \n] {
-            if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-} $line -> pin value]} continue
+        foreach {pin value} [violators {-max_slew -max_capacitance}] {
             if {[dict exists $start_slew $pin] && $value <= [dict get $start_slew $pin]} continue
             set driver ""
             set pin [sta::find_pin $pin]
@@ -152,9 +163,11 @@ proc repair {swapped_name} {
                 if {[get_property $net_pin direction] eq "output"} { set driver [get_full_name [get_cells -of_objects $net_pin]] }
             }
             set cell [get_full_name [get_cells -of_objects $pin]]
+            set found 0
             foreach candidate [list $driver $cell] {
-                if {[dict exists $swapped $candidate]} { lappend culprits $candidate }
+                if {[dict exists $swapped $candidate]} { lappend culprits $candidate; set found 1 }
             }
+            if {!$found} { error "leakage: [get_full_name $pin] at $value over its limit has no swapped driver" }
         }
         if {[llength $culprits] == 0} break
         foreach cell [lsort -unique $culprits] {

@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Leakage and a mid-table delay of every cell of the kit's three flavours.
-
-Writes one row a cell: its name, its flavour, its leakage at TT and at SS in
-nW, and the mean of the middle entries of its first cell_rise and cell_fall
-tables at SS in ps. The swap reads the leakage to rank cells and the delay
-ratio of a cell to its slower twin to estimate what a swap costs.
-"""
 import argparse
 import gzip
 import pathlib

@@ -1,11 +1,12 @@
 #!/bin/sh
-# usage: scripts/timing_summary.tcl DATABASE func|shift slow|typical|fast SPEF REPORT \
+# usage: scripts/timing_summary.tcl DATABASE func|shift slow|typical|fast SPEF REPORT [-max_transition PS] \
 SCRIPT_ARGS="$*" exec openroad -no_init -no_splash -exit "$0"
 
 set arguments $::env(SCRIPT_ARGS)
 lassign $arguments database mode corner spef report_file
-if {[llength $arguments] != 5 || $mode ni {func shift} || $corner ni {slow typical fast}} {
-    puts "usage: scripts/timing_summary.tcl DATABASE func|shift slow|typical|fast SPEF REPORT"
+set options [dict merge {-max_transition ""} [lrange $arguments 5 end]]
+if {[llength $arguments] < 5 || $mode ni {func shift} || $corner ni {slow typical fast} || [dict size $options] != 1} {
+    puts "usage: scripts/timing_summary.tcl DATABASE func|shift slow|typical|fast SPEF REPORT \[-max_transition PS\]"
     exit 2
 }
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -18,6 +19,9 @@ read_corner_libraries $platform $tag
 set ::clock_tree_built 1
 read_sdc $root/constraints/$mode.sdc
 read_spef $spef
+if {[dict get $options -max_transition] ne ""} {
+    set_max_transition [dict get $options -max_transition] [current_design]
+}
 
 # Worst slack and TNS are summed from the endpoints' own paths, because the
 # running totals of an incremental update are not trusted here.
@@ -58,7 +62,9 @@ foreach pin [get_pins -hierarchical *] {
     }
 }
 puts $report [format "worst signal slew: %.1f ps at %s" $worst_slew $worst_pin]
-set violations [with_output_to_variable report_check_types -max_slew -max_capacitance -max_fanout -violators]
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set violations [sta::redirect_string_end]
 set count [regexp -all -line {\(VIOLATED\)$} $violations]
 puts $report "slew, capacitance and fanout violations: $count"
 close $report
