@@ -363,3 +363,70 @@ cone comparison and the dead-cell sweep) and found these faults.
        every corner on extracted parasitics, and a miss there fails the
        ECO.
      - whole sign-off of run ``fill_error``
+
+Release 1.2 change
+------------------
+
+The rules and exclusions of release 1.2's threshold-voltage swap were given
+to one reviewer with only the specification's timing, clocking and power
+sections (*KATHAK-IPF specification*, sections Clocks, resets and modes,
+Clock structure, Power grid, and the port, stage, macro-input hold and drop
+derivations). The reviewer found the exclusions of clock cells,
+synchronisers and the lockup latch complete, hold and idle power able only
+to gain, and these faults.
+
+.. list-table:: Review findings, release 1.2
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - Every swap changes the implant layers of the GDS, and a swapped cell
+       between neighbours of another flavour adds implant edges, but the
+       checks after the swap listed no DRC or LVS.
+     - medium
+     - None in the swap. The whole sign-off runs DRC and LVS on the new
+       GDS.
+     - ``drc`` and ``lvs`` in the whole sign-off of run ``leakage``
+   * - V2
+     - The clocks are asynchronous in ``func``, so the cells of the
+       configuration and status crossings would have no setup slack to
+       guard them, and a 1.56 times slower crossing bus is read nowhere.
+     - medium
+     - None needed. ``constraints/func.sdc`` bounds both directions of the
+       crossing to one core period (``set_max_delay -ignore_clock_latency``
+       1176 ps), so every crossing cell has a setup slack at SS that the
+       swap reads.
+     - the swap's floor, and ``slack`` in the whole sign-off
+   * - V3
+     - A flop's guard read the slack of its launch paths only. An RVT flop's
+       setup time also grows, which takes the endpoint at its own data pin
+       below the floor.
+     - medium
+     - The guard takes the worst slack at every pin of the cell, inputs
+       too, and a register's cost is its clock-to-output growth. The undo
+       takes every swapped cell on the failing path, the capture register
+       included, and stops with an error if it finds none.
+     - the swap's floor loop; the ``setup_slack_ns`` goal of run
+       ``leakage``
+   * - V4
+     - The floor of an endpoint that starts under +30 ps is its start slack
+       less 1 ps, which is negative for a start under +1 ps.
+     - low
+     - The floor is now never below 0. No endpoint of release 1.1 starts
+       under +30 ps (the worst is +32.8 ps), so the rule is not exercised.
+     - the ``setup_slack_ns`` goal of run ``leakage``
+   * - V5
+     - The 40% target rests on no count of the cells that must stay fast. If
+       a quarter of the cells had to stay SLVT, the best fall would be 21%.
+     - low
+     - Counted on release 1.1's database: 1,341 clock cells, 10
+       synchroniser flops and the latch are kept, and 19,876 cells may take
+       a slower flavour. Only 5 endpoints were under +50 ps, so nearly all
+       of them did.
+     - ``flow/leakage_compare.py`` (57.5% at TT) and the
+       ``leakage_power_mw`` goal of run ``leakage``

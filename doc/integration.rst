@@ -505,3 +505,71 @@ At FF the ``apb_pclk`` pin may therefore lag the ``clk`` pin by at most
 24.8 ps and lead it by at most 12.4 ps in ``shift``. The hold slack inside
 the block is +20.0 ps at SS, +13.4 ps at TT and +8.7 ps at FF, the last on
 the L2 fill port register ``fill_data_q[208]``.
+
+Release 1.2
+-----------
+
+Release 1.2 (run ``leakage``) changes the threshold-voltage flavour of 19,407
+cells of release 1.1 and nothing else: no cell is added, removed or moved,
+and every wire, via and fill shape is release 1.1's. For the chip top:
+
+* The GDS is new, because the flavours differ in their implant layers. The
+  LEF abstract and the pin order equal those of releases 1.0 and 1.1.
+* The timing models are new. Most scan flops are now RVT, so the clock to
+  output of the registered outputs is longer, and the Liberty leakage is
+  lower. The port budgets still hold (sign-off of run ``leakage``).
+* The netlist names the same instances with other cell masters, and the SPEF
+  is release 1.1's wiring extracted again.
+* The clock network's cells are unchanged, but the flops' clock pins are
+  lighter, so the clock latencies below fall by up to 0.9 ps.
+
+.. list-table:: Clock latency at the block's registers, run ``leakage`` (ps)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - ``clk`` mean
+     - ``clk`` earliest to latest (late)
+     - ``apb_pclk`` mean
+     - ``apb_pclk`` earliest to latest (late)
+   * - SS
+     - 294.9
+     - 296.9 to 343.7
+     - 306.4
+     - 323.5 to 326.5
+   * - TT
+     - 230.8
+     - 236.1 to 265.4
+     - 235.7
+     - 248.3 to 251.0
+   * - FF
+     - 195.8
+     - 198.3 to 225.7
+     - 196.0
+     - 206.0 to 208.7
+
+.. list-table:: Hold slack of the clock-domain crossings in ``shift``, run ``leakage`` (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Direction
+     - SS
+     - TT
+     - FF
+   * - ``apb_pclk`` to ``clk`` (configuration word)
+     - +103.1
+     - +54.3
+     - +28.4
+   * - ``clk`` to ``apb_pclk`` (``FILL_ERROR`` bit)
+     - +88.2
+     - +56.6
+     - +33.9
+   * - ``scan_out[7]``
+     - +231.9
+     - +150.2
+     - +100.5
+
+At FF the ``apb_pclk`` pin may therefore lag the ``clk`` pin by at most
+33.9 ps and lead it by at most 28.4 ps in ``shift``. The hold slack inside
+the block is +38.0 ps at SS, +22.7 ps at TT and +12.6 ps at FF, the last on
+the L2 fill port register ``fill_data_q[161]``.

@@ -133,8 +133,13 @@ before the resizer's own timing update, was lower than the resizer found::
     eco: shift mode after repair
     worst slack min 10.95
 
-The resizer inserted no buffer there, and the cause of the lower first
-reading was not traced. Sign-off's figures below are the ones that count.
+The resizer did insert one hold buffer there (``hold10218``, on the
+request flop's output), although its table counts none. The lower first
+reading came from the parasitics: ``read_spef`` after
+``estimate_parasitics`` leaves the ECO's new nets with no wire at all, and
+the resizer estimates wires only for the nets that it visits
+(*ECO leakage (release 1.2)*, section Shift hold reading). Sign-off's figures
+below are the ones that count.
 Fill cells came back under their own names except 54 under new cells, and 79
 new fill cells took the remaining gaps.
 
@@ -338,7 +343,9 @@ What was not done or not checked
   load in the start.
 - The repair sessions time nothing after the route. The whole sign-off is
   the timing of the routed ECO.
-- The lower first hold reading of the shift session (4.14 ps) was not traced.
+- The lower first hold reading of the shift session (4.14 ps) was traced in
+  release 1.2's record: the ECO's new nets had no wire parasitics, and one
+  hold buffer was inserted that the resizer's table does not show.
 - No test sees the outcome at the core edge of a clear, which a hand mutant
   showed. The bench may not reach inside the design, and the RTL carries no
   assertion for it.

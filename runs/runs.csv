@@ -52,3 +52,6 @@ base_eco_clean3,96,make signoff in a third clean clone at 739f51b (SIGNOFF PASS;
 fill_error_record,96,whole sign-off of fill_error with --record (PASS),32.8,0.0,8.7,0,0,11970,58,38880,eco_fill_error.rst
 fill_error_release,96,release run of fill_error at 02aed15 (SIGNOFF PASS; record 23 of 23),32.8,0.0,8.7,0,0,11970,58,38880,eco_fill_error.rst
 fill_error_clean3,96,make eco-release in the third clean clone at 02aed15 after its make signoff (SIGNOFF PASS; own checks and views pass; DEF equal),32.8,0.0,8.7,0,0,11970,58,38880,eco_fill_error.rst
+leakage_trial_registers_kept,96,swap trial with every register kept (not kept; TT leakage -39.2% by scripts/leakage_report.tcl),30.6,0.0,,0,not run,,,38880,eco_leakage.rst
+leakage,96,threshold-voltage swap on fill_error to GDS (23874 swaps on 19407 cells),31.0,0.0,12.6,0,0,11970,58,38880,eco_leakage.rst
+leakage_record,96,whole sign-off of leakage with --record (PASS),31.0,0.0,12.6,0,0,11970,58,38880,eco_leakage.rst

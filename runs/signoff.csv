@@ -41,3 +41,24 @@ kathak_ipf_fill_error,setup_slack_ns,0.032844
 kathak_ipf_fill_error,synth_cells,32329
 kathak_ipf_fill_error,timed_endpoints,41512
 kathak_ipf_fill_error,wire_length_um,278792
+kathak_ipf_leakage,bench_fill_gbps,27.211
+kathak_ipf_leakage,bench_idle_end_ns,4253.59
+kathak_ipf_leakage,bench_idle_start_ns,3852.58
+kathak_ipf_leakage,bench_lookup_latency_cycles,3
+kathak_ipf_leakage,bench_probe_rate,1
+kathak_ipf_leakage,bench_request_latency_cycles,6
+kathak_ipf_leakage,bench_sustain_end_ns,3764.96
+kathak_ipf_leakage,bench_sustain_start_ns,942.564
+kathak_ipf_leakage,cell_area_um2,6881.44
+kathak_ipf_leakage,core_area_um2,20505.1
+kathak_ipf_leakage,die_area_um2,21786.5
+kathak_ipf_leakage,excepted_endpoints,32
+kathak_ipf_leakage,exceptions,6
+kathak_ipf_leakage,hold_slack_ns,0.012596
+kathak_ipf_leakage,max_delays_ns,1.176
+kathak_ipf_leakage,period_ns,1.176
+kathak_ipf_leakage,power_mw,117.696
+kathak_ipf_leakage,setup_slack_ns,0.031029
+kathak_ipf_leakage,synth_cells,32329
+kathak_ipf_leakage,timed_endpoints,41512
+kathak_ipf_leakage,wire_length_um,278792

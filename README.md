@@ -62,6 +62,29 @@ eco-release` at 02aed15 rebuilt run `fill_error` with a DEF equal to the
 signed-off one and gave SIGNOFF PASS against the record, with every own check
 and view passing, in 75 minutes.
 
+**Release 1.2** recovers standard-cell leakage by changing only the
+threshold-voltage flavour of cells on the signed-off database of run
+`fill_error`. The three flavours of a cell share footprint and pins, so no
+cell moves and no wire changes; only the GDS is written again. `make
+eco-leakage-release`, run after `make eco-release`, builds run `leakage` and
+signs it off. Of 19,876 cells that may be swapped (every cell but the clock
+network, the synchroniser flops and the scan lockup latch), 19,407 took a
+slower flavour, and standard-cell leakage at TT fell by 63% under the
+workload (57.5% with default activity). Releases 1.0 and 1.1 and their make
+targets are unchanged and still rebuild.
+
+**Status of release 1.2: signed off, with one item open.** The whole
+sign-off of run `leakage` with `--record` gave SIGNOFF PASS with 29 checks
+passed. The clock report is not equal to release 1.1's, which the release
+asked for: 522 of its lines differ, by at most 0.9 ps, because the RVT scan
+flops' clock pins are lighter (`tb/pending`, `runs/eco_leakage.rst`).
+RELEASE_12_SENTENCE
+
+`runs/layout_flavours.png`, beside the layout picture, shows the cells of
+run `leakage` by flavour (drawn by `flow/vt_picture.py` from its GDS): RVT
+blue, LVT orange, SLVT red, macros outlined. The SLVT cells left are the
+clock gates and tree buffers.
+
 RTL freeze: the RTL is frozen at commit fc5006b (`rtl/` unchanged since).
 The outline is core 175.392 x 116.910 um and die 179.712 x 121.230 um.
 
@@ -135,6 +158,36 @@ those of the table above, and the whole sign-off checked them again.
 | Abstract and pin order | equal to release 1.0's | equal | `make eco-fill-error-views` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS in the record run and in the release run at 02aed15 (30 checks passed, none open) | `runs/eco_fill_error.rst` |
 
+Release 1.2: targets and measured results
+-----------------------------------------
+
+Every figure is from run `leakage` (swap script of commit 90b2721 on the
+database of run `fill_error`), from its whole sign-off with `--record`
+(`signoff run signoff/kathak_ipf_leakage.toml`) or from `make
+eco-leakage-checks`, against release 1.1's from run `fill_error`
+(`runs/eco_leakage.rst`). The bench, coverage and mutant figures are
+release 1.1's, whose RTL and bench are unchanged.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Standard-cell leakage at TT | at least 40% below release 1.1's (60% aimed at) | 57.6 uW, 63.1% below 156.2 uW (workload); 52.8 uW, 57.5% below 124.2 uW (default activity) | whole sign-off; `scripts/leakage_report.tcl` |
+| Standard-cell leakage at SS | reported | 372.1 uW, 58.1% below 887.3 uW | `scripts/leakage_report.tcl` |
+| Leakage of the block at TT, macros included | at most 2.2850 mW (the macros' 2.1913 mW and 60% of the cells') | 2.2489 mW (was 2.3475) | whole sign-off |
+| Total power at TT, workload | at most release 1.1's 118.00 mW | 117.70 mW | whole sign-off |
+| Setup, `func` | every endpoint at least +30 ps at SS | +31.0 ps at SS (TT +195.0, FF +262.7), TNS 0, 70 endpoints under +50 ps (was 5) | whole sign-off; `scripts/timing_summary.tcl` |
+| Hold, both modes | at least release 1.1's +8.7 ps at FF | +38.0 ps at SS, +22.7 ps at TT, +12.6 ps at FF | whole sign-off |
+| Setup, `shift` | slack at least 0 | +4.51 ns at SS | whole sign-off |
+| Signal slew at SS | at most release 1.1's 298.3 ps | 297.5 ps; no slew, capacitance or fanout miss at any corner | whole sign-off |
+| Hold of the crossings and `scan_out[7]` in `shift` | slack at least 0 | worst +28.4 ps at FF (APB to core; was +12.4), `doc/integration.rst`, section Release 1.2 | `scripts/crossing_hold.tcl` |
+| Clock report | equal to release 1.1's | not equal: skew 46.9 ps, insertion 343.7 ps at SS (was 47.2, 344.1); 522 lines differ by at most 0.9 ps | `make eco-leakage-checks`, `tb/pending` |
+| Hold buffers | under 10% of standard-cell area | 5.95% | as above |
+| Idle standard-cell power | at most 15% | 3.6% (0.491 of 13.592 mW; was 4.4%) | as above |
+| SLVT share of cells | at most 25% | 3.4% of 38,880 (LVT 4.5%, RVT 92.0%) | as above |
+| Scan, four-state reset | as in release 1.1 | 8 chains of 1,180 flops, shift simulation passes on the final netlist; RTL and final netlist 0 of 258 unknown after reset | as above |
+| Change | 0 cells added, removed or moved, 0 nets routed again, at most 19,876 resized; M1 to M9 unchanged | 0, 0, 0, 0 and 19,407; no change on any layer | `frozen` and goals, whole sign-off |
+| Abstract and pin order | equal to release 1.0's | equal; Liberty models at SS, TT and FF within 3.4 ps of the block at 50 port figures | `make eco-leakage-views` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in the record run (29 checks passed) | `runs/eco_leakage.rst` |
+
 What is open
 ------------
 
@@ -173,6 +226,20 @@ Release 1.1 adds these (`runs/eco_fill_error.rst`):
 - The netlist patch compares cones of more than 22 inputs by structure only,
   so it copied the cone of `fill_dropped_sticky`, whose function is
   unchanged. Equivalence proves the result.
+
+Release 1.2 adds these (`runs/eco_leakage.rst`):
+
+- The clock report of release 1.2 differs from release 1.1's by up to 0.9 ps
+  (`tb/pending`).
+- The swap reads setup in `func` at SS alone. Hold, the other corners and
+  `shift` are read after it, by the own timing summary and the whole
+  sign-off.
+- The resizer's table in this build of OpenROAD does not count the hold
+  buffers that it inserts. Release 1.1's shift session inserted one that its
+  log did not show, which was found by tracing its first hold reading.
+- The two weaknesses of release 1.1's bench stay, because the testbench is
+  locked for release 1.2, and so does the unconnected tie cell, because an
+  implant-only change adds and removes no cell.
 
 `runs/signoff.csv` is written by `signoff run ... --record` and holds the
 figures that later runs are compared with, one set for each configuration.
@@ -213,6 +280,10 @@ route of eight threads. Other targets:
 | `make eco-fill-error-signoff` | the whole `signoff` of run `fill_error`, the own checks on its database (from the patched copy) and its views, with the abstract and pin order compared with release 1.0's |
 | `make eco-release` | `make eco-fill-error` and `make eco-fill-error-signoff`, after `make signoff` in the same checkout |
 | `make check-crossing-hold-fails` | shows the crossing hold check failing on a bad input |
+| `make eco-leakage` | the threshold-voltage swap of release 1.2 on the database of `fill_error`, with the final report and GDS, as run `leakage` |
+| `make eco-leakage-signoff` | the whole `signoff` of run `leakage`, release 1.1's own checks and views on its database, and the before-and-after comparison (`make eco-leakage-compare`) |
+| `make eco-leakage-release` | `make eco-leakage` and `make eco-leakage-signoff`, after `make eco-release` in the same checkout |
+| `make eco-leakage-picture`, `make check-leakage-compare-fails` | the flavour picture, and the comparison failing on a bad input |
 
 The block is flat, so there is no hierarchy to time flat.
 
@@ -228,6 +299,8 @@ Documents
 - `doc/integration.rst`: notes for chip integration, with what release 1.1
   changes for the chip top.
 - `doc/eco_fill_error.rst`: the plan of the release 1.1 change.
+- `runs/eco_leakage.rst`: the swap of release 1.2, with its rules, results
+  and what stays open.
 - `doc/pin_order.rst`: every pin with its edge, layer and position, generated
   from the routed database.
 - `runs/`: the run table (`runs/runs.csv`) and a record of each run that
