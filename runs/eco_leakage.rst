@@ -7,14 +7,15 @@ the threshold-voltage flavour of cells on the signed-off database of run
 footprint and pin shapes and differ only in the implant layers, so no cell
 moves and no wire, via or fill shape changes. The RTL, the testbench and the
 reference model are release 1.1's. ``make eco-leakage`` ran the swap
-(``flow/eco_leakage.tcl``) with the script of commit 90b2721, and the flow's final report
-and GDS followed.
+(``flow/eco_leakage.tcl``) with the script of commit 90b2721, and the flow's
+final report and GDS followed.
 
 Swap
 ----
 
 The swap times mode ``func`` at SS with ``constraints/func.sdc`` (5% OCV,
-35 ps setup uncertainty, propagated clocks) and the SPEF of ``fill_error``.
+35 ps setup uncertainty, propagated clocks) and the flow's SPEF of
+``fill_error``.
 Its start reading equals the sign-off's worst setup slack of release 1.1,
 +32.8 ps. It makes two passes, SLVT to LVT and then LVT to RVT. In each, the
 candidates are ranked by the leakage that they save at TT (from
@@ -25,8 +26,8 @@ and a cell is swapped only if the worst slack at its pins, less twice that
 cost, is at least +30.5 ps. After each batch the timing is updated, and the
 swapped cells on the worst path of any endpoint under its floor, or driving a
 pin over 295 ps of slew or a capacitance limit, are undone until none is
-left. The floor is +30 ps, or an endpoint's start slack less 1 ps where it
-starts lower, and none did.
+left. The floor is +30 ps, or an endpoint's start slack less 1 ps (never
+below 0) where it starts lower, and none did.
 
 These cells keep their flavour, each for the reason given in the script:
 every cell with an output on the clock network (tree buffers and inverters,
@@ -88,6 +89,13 @@ configuration's rows of ``runs/signoff.csv``::
     PASS  frozen       23 of 23 items passed, 196 s
     PASS  drc ...
     SIGNOFF PASS kathak_ipf_leakage: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The release run (``signoff run signoff/kathak_ipf_leakage.toml --release``)
+at commit 867cf97, whose flow is that of the run, compared the committed
+record::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS kathak_ipf_leakage: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The ``[frozen]`` table keeps logic, pins, pin order, outline, placement and
 the clock tree of ``fill_error``, and the wires, vias and fill of every
@@ -288,3 +296,12 @@ What failed or went unchecked
   this build of OpenROAD, so a cell count read from a repair log can be
   short.
 - DRC ran on the windows that ``signoff`` samples, as for release 1.0.
+- The flow's SPEF of ``fill_error`` and ``leakage`` names the pins of the two
+  ``FILL_ERROR`` synchroniser flops, which release 1.1's ECO created, so that
+  OpenSTA does not find them (STA-1648 and STA-1650). The own scripts
+  therefore time their two output nets without wires and their data, clock,
+  scan-enable and scan-in nets with part of them
+  (``report_parasitic_annotation``). The same happens when an own session
+  reads sign-off's SPEF, so the cause is how the database names the ECO's
+  cells, not the extraction. Sign-off's own timing logs show no such
+  warning. Both flops are kept by the swap.

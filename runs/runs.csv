@@ -55,3 +55,4 @@ fill_error_clean3,96,make eco-release in the third clean clone at 02aed15 after 
 leakage_trial_registers_kept,96,swap trial with every register kept (not kept; TT leakage -39.2% by scripts/leakage_report.tcl),30.6,0.0,,0,not run,,,38880,eco_leakage.rst
 leakage,96,threshold-voltage swap on fill_error to GDS (23874 swaps on 19407 cells),31.0,0.0,12.6,0,0,11970,58,38880,eco_leakage.rst
 leakage_record,96,whole sign-off of leakage with --record (PASS),31.0,0.0,12.6,0,0,11970,58,38880,eco_leakage.rst
+leakage_release,96,release run of leakage at 867cf97 (SIGNOFF PASS; record 23 of 23),31.0,0.0,12.6,0,0,11970,58,38880,eco_leakage.rst

@@ -12,7 +12,8 @@ distance. The block is one flat level in ASAP7 at 850 MHz (SS, 0.63 V,
 
 ![Routed KATHAK-IPF, run fill_error](runs/layout.png)
 
-Layout of release 1.1, run `fill_error` (`runs/layout.png`, drawn by
+Layout of release 1.1, run `fill_error`, which release 1.2 keeps cell for
+cell and wire for wire (`runs/layout.png`, drawn by
 `flow/layout_picture.py` from its GDS): macros labelled from their
 instance names, logic-cell density in blue (darker is denser, in steps of
 10%), signal wires on M2 to M7 in pale colours, supply grid not drawn. The tag
@@ -73,12 +74,16 @@ slower flavour, and standard-cell leakage at TT fell by 63% under the
 workload (57.5% with default activity). Releases 1.0 and 1.1 and their make
 targets are unchanged and still rebuild.
 
-**Status of release 1.2: signed off, with one item open.** The whole
+**Status of release 1.2: signed off, with one own item open.** The whole
 sign-off of run `leakage` with `--record` gave SIGNOFF PASS with 29 checks
-passed. The clock report is not equal to release 1.1's, which the release
-asked for: 522 of its lines differ, by at most 0.9 ps, because the RVT scan
-flops' clock pins are lighter (`tb/pending`, `runs/eco_leakage.rst`).
-RELEASE_12_SENTENCE
+passed and wrote the configuration's rows of `runs/signoff.csv`. The release
+run (`signoff run signoff/kathak_ipf_leakage.toml --release`) at commit
+867cf97 gave SIGNOFF PASS with 30 checks passed and the record within its
+bounds. Release 1.2 is commit 867cf97, and the commits after it change
+documents only. One of the release's own targets is missed: the clock report
+was to equal release 1.1's, and 522 of its lines differ, by at most 0.9 ps,
+because the RVT scan flops' clock pins are lighter (`tb/pending`,
+`runs/eco_leakage.rst`).
 
 `runs/layout_flavours.png`, beside the layout picture, shows the cells of
 run `leakage` by flavour (drawn by `flow/vt_picture.py` from its GDS): RVT
@@ -186,7 +191,7 @@ release 1.1's, whose RTL and bench are unchanged.
 | Scan, four-state reset | as in release 1.1 | 8 chains of 1,180 flops, shift simulation passes on the final netlist; RTL and final netlist 0 of 258 unknown after reset | as above |
 | Change | 0 cells added, removed or moved, 0 nets routed again, at most 19,876 resized; M1 to M9 unchanged | 0, 0, 0, 0 and 19,407; no change on any layer | `frozen` and goals, whole sign-off |
 | Abstract and pin order | equal to release 1.0's | equal; Liberty models at SS, TT and FF within 3.4 ps of the block at 50 port figures | `make eco-leakage-views` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS in the record run (29 checks passed) | `runs/eco_leakage.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in the record run and in the release run at 867cf97 (30 checks passed, none open) | `runs/eco_leakage.rst` |
 
 What is open
 ------------
