@@ -97,6 +97,9 @@ record::
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS kathak_ipf_leakage: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+``make ci`` in a fresh clone of 17258cd, with an empty HOME and no
+environment, passed in 663 s, with the validation of the new configuration.
+
 The ``[frozen]`` table keeps logic, pins, pin order, outline, placement and
 the clock tree of ``fill_error``, and the wires, vias and fill of every
 layer from M1 to M9, and reports no change in any of them. The goals read

@@ -265,9 +265,10 @@ It runs the function checks of `signoff` (lock, design description, bench,
 coverage and mutants) on the RTL, the reference model against the bench's port trace, the
 lock, design and bench checks of release 1.1's patched copy with its model check, the
 flow through global placement with the floorplan check, and `signoff`'s
-early constraint check on the placed database. In a fresh clone at commit
-02aed15 with an empty HOME and no environment it passed in 756 s, beside a
-route of eight threads. Other targets:
+early constraint check on the placed database, and it validates release
+1.2's sign-off configuration. In a fresh clone at commit 17258cd with an
+empty HOME and no environment it passed in 663 s, beside a route of eight
+threads. Other targets:
 
 | Target | What it does |
 |---|---|
