@@ -285,6 +285,35 @@ its report capture was wrong and always empty. Once mended, the count was
 seen to work on a 100 ps slew limit (35,796 violations,
 ``make check-timing-summary-fails``), and the comparison was run again.
 
+Releases 1.0 and 1.1
+--------------------
+
+Release 1.1's configuration, run again at commit 7e1288b on the database of
+``fill_error`` with the rows of release 1.2 in ``runs/signoff.csv`` and
+``tb/pending`` present, still passes against its record::
+
+    SIGNOFF PASS kathak_ipf_fill_error: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Rebuild from a clean clone
+--------------------------
+
+The chain ran once in a clean clone with an empty build folder, one step
+after another on eight threads, beside this release's other runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 44
+
+   * - Step
+     - Commit
+     - Minutes
+     - Verdict
+   * - ``make signoff``
+     - 163d76b
+     - 124
+     - SIGNOFF PASS against the record (29 checks), own checks and views
+       pass; DEF of ``base_eco`` equal to the signed-off one
+
 What failed or went unchecked
 -----------------------------
 
