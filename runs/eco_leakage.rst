@@ -313,6 +313,11 @@ after another on eight threads, beside this release's other runs.
      - 124
      - SIGNOFF PASS against the record (29 checks), own checks and views
        pass; DEF of ``base_eco`` equal to the signed-off one
+   * - ``make eco-release``
+     - 163d76b
+     - 81
+     - SIGNOFF PASS against the record (30 checks), own checks and views
+       pass; DEF of ``fill_error`` equal to the signed-off one
 
 What failed or went unchecked
 -----------------------------
