@@ -298,7 +298,8 @@ Rebuild from a clean clone
 --------------------------
 
 The chain ran once in a clean clone with an empty build folder, one step
-after another on eight threads, beside this release's other runs.
+after another on eight threads, beside this release's other runs, in 247
+minutes.
 
 .. list-table::
    :header-rows: 1
@@ -318,6 +319,18 @@ after another on eight threads, beside this release's other runs.
      - 81
      - SIGNOFF PASS against the record (30 checks), own checks and views
        pass; DEF of ``fill_error`` equal to the signed-off one
+   * - ``make eco-leakage-release``
+     - 43b5a9c
+     - 42
+     - SIGNOFF PASS against the record (30 checks), own checks, comparison
+       and views pass; swap list and DEF of ``leakage`` equal to the
+       signed-off ones
+
+The third step ran after ``git pull`` to 43b5a9c, whose flow for releases
+1.0 and 1.1 is that of 163d76b: the commits between add only release 1.2's
+files, its rows of ``runs/signoff.csv``, ``tb/pending``, the Makefile's
+include and CI line, and documents. The GDS of ``leakage`` differs
+from the signed-off one only in the stream's date in its header.
 
 What failed or went unchecked
 -----------------------------

@@ -59,3 +59,4 @@ leakage_release,96,release run of leakage at 867cf97 (SIGNOFF PASS; record 23 of
 fill_error_recheck,96,whole sign-off of fill_error at 7e1288b against its record (SIGNOFF PASS),32.8,0.0,8.7,0,0,11970,58,38880,eco_leakage.rst
 base_eco_clean4,96,make signoff in a fourth clean clone at 163d76b (SIGNOFF PASS; own checks and views pass; DEF equal),32.9,0.0,6.1,0,0,11966,58,38850,eco_leakage.rst
 fill_error_clean4,96,make eco-release in the fourth clean clone at 163d76b after its make signoff (SIGNOFF PASS; own checks and views pass; DEF equal),32.8,0.0,8.7,0,0,11970,58,38880,eco_leakage.rst
+leakage_clean4,96,make eco-leakage-release in the fourth clean clone at 43b5a9c after make signoff and make eco-release (SIGNOFF PASS; own checks and views pass; DEF equal),31.0,0.0,12.6,0,0,11970,58,38880,eco_leakage.rst

@@ -72,7 +72,12 @@ signs it off. Of 19,876 cells that may be swapped (every cell but the clock
 network, the synchroniser flops and the scan lockup latch), 19,407 took a
 slower flavour, and standard-cell leakage at TT fell by 63% under the
 workload (57.5% with default activity). Releases 1.0 and 1.1 and their make
-targets are unchanged and still rebuild.
+targets are unchanged and still rebuild: in a clean clone with an empty build
+folder, `make signoff`, `make eco-release` and `make eco-leakage-release` ran
+one after another (124, 81 and 42 minutes), each gave SIGNOFF PASS against
+its record with every own check and view passing, and each run's DEF equals
+the signed-off one (`runs/eco_leakage.rst`, section Rebuild from a clean
+clone).
 
 **Status of release 1.2: signed off, with one own item open.** The whole
 sign-off of run `leakage` with `--record` gave SIGNOFF PASS with 29 checks
