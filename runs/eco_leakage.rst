@@ -87,7 +87,8 @@ The whole sign-off of run ``leakage`` with ``--record``
 configuration's rows of ``runs/signoff.csv``::
 
     PASS  frozen       23 of 23 items passed, 196 s
-    PASS  drc ...
+    PASS  lvs          7 of 7 items passed, 261 s
+    PASS  drc          3 of 3 items passed, 854 s
     SIGNOFF PASS kathak_ipf_leakage: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The release run (``signoff run signoff/kathak_ipf_leakage.toml --release``)
