@@ -355,4 +355,6 @@ What failed or went unchecked
   (``report_parasitic_annotation``). The same happens when an own session
   reads sign-off's SPEF, so the cause is how the database names the ECO's
   cells, not the extraction. Sign-off's own timing logs show no such
-  warning. Both flops are kept by the swap.
+  warning. Both flops are kept by the swap. The own scripts now match every
+  name of the SPEF and stop on any that they cannot match (*SPEF reading of
+  the own scripts*, sections Cause and Figures read again).

@@ -80,3 +80,19 @@ check-reset-x-fails:
 	! grep -q "fetch_rsp_valid <= 1'b0" $(CHECKS)/fails/rtl/ipf_prefetch_buffer.sv
 	! scripts/reset_x_sim --rtl $(CHECKS)/fails/rtl --work $(CHECKS)/fails/reset_x > $(CHECKS)/fails/reset_x.log
 	grep "^reset_x_sim: rtl: .*: FAIL$$" $(CHECKS)/fails/reset_x.log
+
+# A copy of the SPEF whose name map calls the request synchroniser's first
+# flop by another name must stop the SPEF reading of the own scripts.
+SPEF_FAILS = build/checks/spef_fails
+
+.PHONY: check-spef-read-fails
+check-spef-read-fails:
+	test -n "$(CHECK_SPEF)"
+	mkdir -p $(SPEF_FAILS)
+	sed 's#^\(\*[0-9]* u_apb/u_config_sync/u_request_sync/sync_first_stage\\\$$_DFF_P_\)$$#\1_renamed#' \
+		$(CHECK_SPEF) > $(SPEF_FAILS)/renamed.spef
+	test "$$(grep -c '^\*[0-9]* .*_renamed$$' $(SPEF_FAILS)/renamed.spef)" -eq 1
+	! scripts/crossing_hold.tcl $(CHECK_DB) fast $(SPEF_FAILS)/renamed.spef $(SPEF_FAILS)/crossing_hold.rpt \
+		> $(SPEF_FAILS)/crossing_hold.log
+	grep '^crossing_hold: [0-9]* warnings reading .*/renamed.spef, not matched: .*instance u_apb/u_config_sync/u_request_sync/sync_first_stage\$$_DFF_P__renamed:' \
+		$(SPEF_FAILS)/crossing_hold.log

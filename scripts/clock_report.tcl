@@ -11,6 +11,7 @@ if {$report_file eq "" || $corner ni {slow typical fast} || [dict size $options]
 }
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
+source $root/scripts/parasitics.tcl
 
 # design and the corner's libraries
 read_db $database
@@ -33,7 +34,7 @@ foreach master [lsort -unique $masters] {
 set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
 if {[dict get $options -spef] ne ""} {
-    read_spef [dict get $options -spef]
+    read_parasitics [dict get $options -spef]
     set parasitics "read from [dict get $options -spef]"
 } else {
     source $platform/setRC.tcl

@@ -12,13 +12,14 @@ if {$report_file eq "" || $corner ni {slow typical fast} || [dict size $options]
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 source $root/scripts/corner_libraries.tcl
+source $root/scripts/parasitics.tcl
 
 read_db $database
 set tag [dict get {slow SS typical TT fast FF} $corner]
 read_corner_libraries $platform $tag
 set ::clock_tree_built 1
 read_sdc $root/constraints/shift.sdc
-read_spef $spef
+read_parasitics $spef
 
 # The shift mode times both clocks as one, so the crossings' hold depends on
 # how the two trees match.

@@ -8,7 +8,9 @@ if {[llength $arguments] != 8 || $corner ni {SS TT FF} || ![string is double -st
     puts "usage: scripts/timing_model.tcl DATABASE SPEF SS|TT|FF SDC LOAD_FF LIBERTY REFERENCE PATHS"
     exit 2
 }
+set root [file dirname [file dirname [file normalize [info script]]]]
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
+source $root/scripts/parasitics.tcl
 
 # design and the corner's libraries
 read_db $database
@@ -28,7 +30,7 @@ foreach master [lsort -unique $masters] {
 }
 
 # parasitics, then constraints
-read_spef $spef
+read_parasitics $spef
 set ::clock_tree_built 1
 read_sdc $sdc
 
@@ -73,7 +75,7 @@ set rows {}
 # outputs: clock to output at the specification's load
 # A load set after the SPEF counts only once the SPEF is read again.
 set_load $load [all_outputs]
-read_spef $spef
+read_parasitics $spef
 foreach {edge port} $outputs {
     set name [get_full_name $port]
     foreach transition {rise fall} {
@@ -97,7 +99,7 @@ foreach {edge port} $outputs {
 # The model adds the top's load to each pin's own capacitance, so a load left
 # on an output would count twice.
 set_load 0 [all_outputs]
-read_spef $spef
+read_parasitics $spef
 
 # inputs: setup and hold against each capturing clock edge
 # The figure is the one that the model holds: the data delay from the pin,

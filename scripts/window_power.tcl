@@ -9,6 +9,7 @@ if {$scope eq ""} {
 }
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
+source $root/scripts/parasitics.tcl
 
 # design and the typical libraries
 read_db $database
@@ -33,7 +34,7 @@ foreach master $masters {
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 read_sdc $root/constraints/func.sdc
 if {$spef ne ""} {
-    read_spef $spef
+    read_parasitics $spef
 } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement
