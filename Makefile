@@ -13,7 +13,8 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	$(if $(FILTER_DEPTH),FILTER_DEPTH=$(FILTER_DEPTH))
 
 .PHONY: ci ci-function synth outline floorplan place cts route final signoff ci-flow check-floorplan check-floorplan-fails \
-	check-flow-fails check-chains-fails scan-shift scan-shift-fails layout-picture eco eco-only eco-steps signoff-only
+	check-flow-fails check-chains-fails scan-shift scan-shift-fails layout-picture eco eco-only eco-steps signoff-only \
+	signoff-base
 
 SIGNOFF = signoff run signoff/kathak_ipf.toml -D run=$(RUN)
 
@@ -41,6 +42,7 @@ ci-function:
 	python3 scripts/model_check.py
 	$(MAKE) eco-fill-error-bench
 	signoff validate signoff/kathak_ipf_leakage.toml
+	signoff validate signoff/kathak_ipf_spare.toml
 
 synth:
 	$(ORFS) synth
@@ -149,8 +151,15 @@ layout-picture:
 
 # The whole sign-off of the repaired run, then the project's own checks of
 # the targets that it does not measure; the target fails if either does.
-signoff: eco
+# signoff-base builds release 1.0 alone, and signoff the whole chain of
+# releases 1.0 to 1.3, each ECO on the routed database of the one before.
+signoff-base: eco
 	$(MAKE) signoff-only
+
+signoff: signoff-base
+	$(MAKE) eco-release
+	$(MAKE) eco-leakage-release
+	$(MAKE) eco-spare-release
 
 signoff-only: scan-shift layout-picture
 	signoff run signoff/kathak_ipf.toml -D run=$(SIGNED) -j 8 --out build/signoff/full; \
@@ -164,3 +173,4 @@ include scripts/checks.mk
 include scripts/views.mk
 include eco/fill_error.mk
 include eco/leakage.mk
+include eco/spare.mk
