@@ -27,9 +27,18 @@ eco-spare-route:
 	cp $(SPARE_START)/6_final.odb $(SPARE_RESULTS)/6_spare_input.odb
 	cp $(SPARE_START)/6_final.sdc $(SPARE_RESULTS)/6_spare_input.sdc
 	cp $(SPARE_START)/1_2_yosys.v $(SPARE_RESULTS)/1_2_yosys.v
-	$(SPARE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare.tcl RUN_LOG_NAME_STEM=6_spare \
-		SPARE_PLAN=$(SPARE_RESULTS)/6_spare_plan.tsv
-	grep '^eco spare: ' $(SPARE_LOGS)/6_spare.log
+	rm -f $(SPARE_RESULTS)/6_spare_clear_cells.txt
+	for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
+		$(SPARE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare.tcl RUN_LOG_NAME_STEM=6_spare_$$round \
+			SPARE_PLAN=$(SPARE_RESULTS)/6_spare_plan.tsv SPARE_ROUTE_ROUND=$$round \
+			SPARE_CLEAR_CELLS=$(SPARE_RESULTS)/6_spare_clear_cells.txt SPARE_CLEAR_MARGIN_UM=1 && \
+			{ grep '^eco spare: ' $(SPARE_LOGS)/6_spare_$$round.log; exit 0; }; \
+		cell=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\)\/[^/]* does not have access point.*/\1/p' \
+			$(SPARE_LOGS)/6_spare_$$round.log | head -1); \
+		test -n "$$cell" || exit 1; \
+		echo "$$cell" >> $(SPARE_RESULTS)/6_spare_clear_cells.txt; \
+	done; \
+	echo "eco spare: DRT-1231 after $(ECO_ROUTE_ROUNDS) rounds"; exit 1
 
 eco-spare-final:
 	cp $(SPARE_RESULTS)/6_1_fill.sdc $(SPARE_RESULTS)/6_final.sdc

@@ -90,6 +90,35 @@ check_placement -verbose
 # layers changed.
 set changed [clear_changed_nets $before_nets $before]
 puts "eco spare: [llength $changed] nets to route"
+
+# A round after one that stopped with DRT-1231 also removes the wires of
+# every net whose guides come within SPARE_CLEAR_MARGIN_UM of the cells that
+# the earlier rounds named, because kept wires can take every access point
+# that the new cells leave such a pin.
+set margin [expr {int($::env(SPARE_CLEAR_MARGIN_UM) * [$block getDbUnitsPerMicron])}]
+set cleared 0
+if {[file exists $::env(SPARE_CLEAR_CELLS)]} {
+    set handle [open $::env(SPARE_CLEAR_CELLS)]
+    set names [split [string trim [read $handle]] "\n"]
+    close $handle
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "eco spare: no cell $name" }
+        set box [$inst getBBox]
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            foreach guide [$net getGuides] {
+                set guide_box [$guide getBox]
+                if {[$guide_box xMax] < [$box xMin] - $margin || [$guide_box xMin] > [$box xMax] + $margin} continue
+                if {[$guide_box yMax] < [$box yMin] - $margin || [$guide_box yMin] > [$box yMax] + $margin} continue
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+                break
+            }
+        }
+    }
+}
+puts "eco spare: round $::env(SPARE_ROUTE_ROUND), wires of $cleared nets removed around earlier failing pins"
 global_route -end_incremental
 
 set drc_report $::env(REPORTS_DIR)/6_spare_route_drc.rpt
