@@ -60,3 +60,5 @@ fill_error_recheck,96,whole sign-off of fill_error at 7e1288b against its record
 base_eco_clean4,96,make signoff in a fourth clean clone at 163d76b (SIGNOFF PASS; own checks and views pass; DEF equal),32.9,0.0,6.1,0,0,11966,58,38850,eco_leakage.rst
 fill_error_clean4,96,make eco-release in the fourth clean clone at 163d76b after its make signoff (SIGNOFF PASS; own checks and views pass; DEF equal),32.8,0.0,8.7,0,0,11970,58,38880,eco_leakage.rst
 leakage_clean4,96,make eco-leakage-release in the fourth clean clone at 43b5a9c after make signoff and make eco-release (SIGNOFF PASS; own checks and views pass; DEF equal),31.0,0.0,12.6,0,0,11970,58,38880,eco_leakage.rst
+leakage_rebuild6,96,make eco and eco-fill-error and eco-leakage rebuilt leakage on a new machine (23874 swaps on 19407 cells as before); its configuration gives SIGNOFF PASS against the record,31.0,0.0,12.6,0,0,11970,58,38880,eco_spare.rst
+spare,96,spare cells on leakage through GDS and whole sign-off (SIGNOFF FAIL: 595 nets rerouted onto M4 to M6 and setup 29.3 ps; spare report and trial pass),29.3,0.0,12.0,0,0,,,40068,eco_spare.rst

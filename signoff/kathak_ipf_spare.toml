@@ -102,3 +102,47 @@ keep = ["logic", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare_*"]
 layers = ["M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V3"]
 reason = "release 1.3 adds spare cells, their tie cells and the filler beside them (all named spare_*) in free sites, and routes only the tie nets on M2 and M3"
+
+# 895 spares and 293 tie cells, and the 778 filler cells that fill the gaps
+# beside them in place of the 665 that came out from under them
+[[goal]]
+figure = "cells_added"
+max = 1966
+
+[[goal]]
+figure = "cells_removed"
+max = 665
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# the 293 tie nets, and at most 60 neighbours whose wires the router moved
+[[goal]]
+figure = "nets_rerouted"
+max = 353
+
+# Release 1.2 leaked 2.2489 mW at TT under the workload and drew 117.696 mW.
+# The spares and ties add their own leakage, about 0.7 uW at TT with their
+# inputs at the tie levels, and nothing else, since they never switch.
+[[goal]]
+figure = "leakage_power_mw"
+max = 2.2500
+
+[[goal]]
+figure = "power_mw"
+max = 117.707
+
+# the release's floors: setup at +30 ps, and hold no worse than release
+# 1.1's +8.7 ps at FF
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0087

@@ -95,6 +95,30 @@ run `leakage` by flavour (drawn by `flow/vt_picture.py` from its GDS): RVT
 blue, LVT orange, SLVT red, macros outlined. The SLVT cells left are the
 clock gates and tree buffers.
 
+**Release 1.3 (not signed off)** adds 895 spare cells and 293 tie cells in
+43 clusters in free sites of run `leakage`, so that a later fix costs only
+metal and via masks (`runs/eco_spare.rst`, and the ECO guide *KATHAK-IPF
+release 1.3 spare cells*, `doc/spare_cells.rst`). `make eco-spare` builds run
+`spare` from `leakage`, and `make eco-spare-release` adds its sign-off, own
+checks and views. The spare report passes at 25 um (worst 23.7 um for a logic
+type and 21.7 um for a register) and the trial places all 35 of release 1.1's
+added cells. The whole sign-off of run `spare` gave SIGNOFF FAIL: the tie-net
+route rerouted 595 nets, some onto M4 to M6, because the plan put the M2 pins
+of the spare scan flops and XOR gates under routed M2 wires, and setup at SS
+fell to +29.3 ps against the release floor of +30 ps. The misses are listed in
+`tb/pending`. `make signoff` now runs the chain of releases 1.0 to 1.3, and
+`make signoff-base` builds release 1.0 alone with the recipe of before; the
+chain and its `make -n` listing were not run from a clean clone. Releases 1.0
+to 1.2 are unchanged: on a new machine, `make eco`, `make eco-fill-error` and
+`make eco-leakage` rebuilt `leakage` with the same 23,874 swaps, and its
+configuration gave SIGNOFF PASS against its record.
+
+![Spare clusters of run spare](runs/layout_spares.png)
+
+`runs/layout_spares.png` (`flow/spare_picture.py`, from the GDS of run
+`spare`) marks the spare gates red, flops blue and tie cells green, with the
+cluster numbers.
+
 RTL freeze: the RTL is frozen at commit fc5006b (`rtl/` unchanged since).
 The outline is core 175.392 x 116.910 um and die 179.712 x 121.230 um.
 
@@ -289,6 +313,8 @@ threads. Other targets:
 | `make eco-fill-error-src`, `make eco-fill-error-bench` | the patched copy of release 1.1 in `build/eco/fill_error/src`, and its lock, design and bench checks with the model check |
 | `make eco-fill-error` | the ECO of release 1.1 on the database of `base_eco`: synthesis of the patched RTL, the ECO's netlist, the patch, repair, incremental route and GDS, as run `fill_error` |
 | `make eco-fill-error-signoff` | the whole `signoff` of run `fill_error`, the own checks on its database (from the patched copy) and its views, with the abstract and pin order compared with release 1.0's |
+| `make signoff-base` | builds and signs off release 1.0 alone, as `make signoff` did before release 1.3 |
+| `make eco-spare-release` | `make eco-spare` and `make eco-spare-signoff`, after `make eco-leakage-release` |
 | `make eco-release` | `make eco-fill-error` and `make eco-fill-error-signoff`, after `make signoff` in the same checkout |
 | `make check-crossing-hold-fails` | shows the crossing hold check failing on a bad input |
 | `make eco-leakage` | the threshold-voltage swap of release 1.2 on the database of `fill_error`, with the final report and GDS, as run `leakage` |
