@@ -42,7 +42,8 @@ ci-function:
 	python3 scripts/model_check.py
 	$(MAKE) eco-fill-error-bench
 	signoff validate signoff/kathak_ipf_leakage.toml
-	signoff validate signoff/kathak_ipf_spare.toml
+	$(MAKE) eco-rsp-error-bench
+	signoff validate signoff/kathak_ipf_rsp_error.toml
 
 synth:
 	$(ORFS) synth
@@ -152,14 +153,15 @@ layout-picture:
 # The whole sign-off of the repaired run, then the project's own checks of
 # the targets that it does not measure; the target fails if either does.
 # signoff-base builds release 1.0 alone, and signoff the whole chain of
-# releases 1.0 to 1.3, each ECO on the routed database of the one before.
+# releases 1.0, 1.1, 1.2 and 1.4, each ECO on the routed database of the one
+# before.
 signoff-base: eco
 	$(MAKE) signoff-only
 
 signoff: signoff-base
 	$(MAKE) eco-release
 	$(MAKE) eco-leakage-release
-	$(MAKE) eco-spare-release
+	$(MAKE) eco-rsp-error-release
 
 signoff-only: scan-shift layout-picture
 	signoff run signoff/kathak_ipf.toml -D run=$(SIGNED) -j 8 --out build/signoff/full; \
@@ -173,4 +175,4 @@ include scripts/checks.mk
 include scripts/views.mk
 include eco/fill_error.mk
 include eco/leakage.mk
-include eco/spare.mk
+include eco/rsp_error.mk

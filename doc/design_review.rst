@@ -72,9 +72,12 @@ Testbench runs are named by their plusarg (``+test=NAME``).
        number, so the engine can stay disabled while APB reads back
        ``ENABLE`` = 1. An APB reset alone has the mirror fault.
      - high
-     - After either reset the core runs with the values that APB reads back.
-       The core asks for the word when it leaves reset, and the APB side sends
-       its reset values once when it leaves its own.
+     - After either reset the core ends with the values that APB reads back.
+       The core asks for the word from the second edge of its reset and takes
+       none before the edge after the reset ends, so a word sent during the
+       reset carries the register values from the start of its transfer, and
+       a later write follows in a second transfer. The APB side sends its
+       reset values once when it leaves its own reset.
      - ``+test=reset_core``, ``+test=reset_apb``, each after one and after
        two ``CONTROL`` writes
    * - R7

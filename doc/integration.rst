@@ -213,20 +213,25 @@ run while its own reset is low.
 The two resets may be released in either order. The core holds the engine
 disabled from its own reset until a configuration word has crossed from the
 APB domain. The APB side sends its word once after its own reset ends, and
-again whenever the core asks for it after a core reset. The engine therefore
-prefetches only once both domains are out of reset and one word has crossed,
-and enqueues, returns, tag writes, lookups and fills are served meanwhile.
+again whenever the core asks for it, which the core does from the second edge
+of a core reset. The core takes no word while it is in reset, so in a long
+core reset the word waits and is taken at the edge after the reset ends, with
+the register values from when it was sent, and a write made after that follows
+in a second transfer. The engine therefore prefetches only once both domains
+are out of reset and one word has crossed, and enqueues, returns, tag writes,
+lookups and fills are served meanwhile.
 
 A core reset alone empties the queue, the request filter, the miss table and
 the request queue, frees every prefetch-buffer slot, marks every set of the
 tag copy uninitialized and clears the core's status bits. No L2 request or
 fill may be in flight across it, which the shared reset ensures, and a fill
 beat that arrives after it is dropped. An APB reset alone leaves the core
-running. While it is low, and for one cycle after, ``apb_pready`` is low and
-no transfer is taken. Once it ends, the register reset values (``ENABLE`` 1,
-``DISTANCE`` 32) cross to the core, and ``FILL_DROPPED``, which is held in the
-core, keeps its value. The outcome in every case is given in *KATHAK-IPF
-interface*, sections Resets and Configuration crossing.
+running. From the first edge that samples it low up to the edge that ends it,
+``apb_pready`` is low and no transfer is taken. Once it ends, the register
+reset values (``ENABLE`` 1, ``DISTANCE`` 32) cross to the core, and
+``FILL_DROPPED``, which is held in the core, keeps its value. The outcome in
+every case is given in *KATHAK-IPF interface*, sections Resets and
+Configuration crossing.
 
 Scan
 ----
@@ -244,8 +249,8 @@ for that, since its last flop is in the APB domain.
    * - Port
      - Hookup
    * - ``scan_en``
-     - high in ``shift``, held low in functional operation. In ``func`` it is
-       timed as an input at 50% of the ``clk`` period.
+     - high in ``shift`` and low in functional operation. It is held
+       constant in both signed-off modes and is not timed.
    * - ``scan_in[7:0]``
      - one input for each chain
    * - ``scan_out[7:0]``
@@ -357,7 +362,7 @@ of setup uncertainty, is the block's own.
      - 5000 (50%)
      - 4965
    * - east
-     - ``rst_n``, ``scan_*``
+     - ``rst_n``, ``scan_in``, ``scan_out``
      - 1176
      - 588 (50%)
      - 553

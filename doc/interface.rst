@@ -249,11 +249,13 @@ interface, so no L2 request or fill is in flight across it. A fill beat
 sampled after the core reset ends belongs to no request and is dropped (see
 `Fills`_).
 
-While ``apb_presetn`` is low, or was low at the previous edge, ``apb_pready``
-is low and no transfer is taken, and the APB registers take their reset
-values. An APB reset alone leaves the core running. Once it ends, the APB side
-sends its reset values to the core once, so the core runs with the values that
-the registers read back, whatever was written before the reset.
+From the first edge that samples ``apb_presetn`` low up to the edge that ends
+the reset, ``apb_pready`` is low, no transfer is taken and the APB registers
+take their reset values. A transfer that completes at the first of these edges
+leaves nothing behind, because the registers are reset at the next one. An APB
+reset alone leaves the core running. Once it ends, the APB side sends its
+reset values to the core once, so the core runs with the values that the
+registers read back, whatever was written before the reset.
 
 Enqueue and flush
 -----------------
@@ -294,8 +296,10 @@ ahead of the oldest entry and never passes the newest: the entries at offsets
 0 to ``D`` - 1 from the oldest can be scanned, so with ``D`` = 1 only the
 oldest entry is. A return that removes
 the entry under the scan pointer, or entries beyond it, moves the scan pointer
-to the new oldest entry in the same cycle, so entries that fetch has consumed
-are never probed afterwards.
+to the new oldest entry in the same cycle. A probe is issued at the edge that
+reads its entry from the queue, at the earliest two edges after the entry is
+accepted. An entry removed by a return or a flush sampled at edge ``f`` is
+probed only if its probe was issued at edge ``f`` or earlier.
 
 An entry whose line equals that of the entry scanned just before it is scanned
 without a probe, because the probe could only repeat the previous one. A flush
@@ -347,14 +351,17 @@ therefore give one request. The filter is emptied only by a core reset.
 Miss entries and L2 requests
 ----------------------------
 
-The miss table has 16 entries. The oldest line in the request queue takes the
-lowest-numbered free entry and a prefetch-buffer slot, and is presented on
-``l2_req_line`` with ``l2_req_id`` equal to the entry's index. Requests are
-presented in the order the filter let them through. ``l2_req_valid`` stays
-high, with line and ID unchanged, until an edge samples ``l2_req_ready``
-high. While ``l2_req_valid`` is low, ``l2_req_line`` and ``l2_req_id`` hold
-the values of the last request. After a core reset ``l2_req_id`` is 0, and
-``l2_req_line`` is undefined until the first request is presented.
+The miss table has 16 entries. A line that the filter lets through takes the
+lowest-numbered free entry and a prefetch-buffer slot at the next edge, or
+waits in the request queue until an entry is free, whether or not
+``l2_req_ready`` is high. Lines are presented on ``l2_req_line`` in the order
+the filter let them through, each with ``l2_req_id`` equal to the index of the
+entry it took, so a line can hold its entry and slot for many cycles before it
+is presented. ``l2_req_valid`` stays high, with line and ID unchanged, until an
+edge samples ``l2_req_ready`` high. While ``l2_req_valid`` is low,
+``l2_req_line`` and ``l2_req_id`` hold the values of the last request. After a
+core reset ``l2_req_id`` is 0, and ``l2_req_line`` is undefined until the first
+request is presented.
 
 The uncontended request latency is 6 cycles: an entry accepted at edge 0 into
 an empty queue, with the engine enabled, no tag write and a miss everywhere,
@@ -479,15 +486,31 @@ Configuration crossing
 the APB domain while the request is high. A transfer starts after every
 write to ``CONTROL``, after a write to ``STATUS`` with a 1 in
 ``FILL_DROPPED`` or (from release 1.1) ``FILL_ERROR``, once after
-the APB reset ends, and whenever the core asks for the word after its own
-reset. A write during a transfer updates the register at once, and its value
-crosses in a second transfer after the first one ends, so the core always ends
-with the last value written. A clear is applied once.
+the APB reset ends, and whenever the core asks for the word, which it does
+from the second edge of its own reset. A write during a transfer updates the
+register at once, and its value crosses in a second transfer after the first
+one ends, so the core always ends with the last value written. A clear is
+applied once.
 
 The core holds the engine disabled from its reset until the first word
 arrives, and then uses ``ENABLE`` and ``DISTANCE`` from the word. The word
 reaches the core 13 to 15 ns after the write, and ``CONFIG_BUSY`` falls
-within 9 APB cycles of the write when no other transfer is waiting.
+within 9 APB cycles of the write when no other transfer is waiting. At the
+rated clocks, a probe that only the new word allows is issued at edge 11 or
+12, and an uncontended miss is presented on ``l2_req_*`` after edge 15 or 16,
+counting as edge 0 the first ``clk`` edge at or after the APB edge that
+completes the write.
+
+In a core reset longer than about three APB cycles, the transfer that the core
+asks for starts during the reset. It waits, with ``CONFIG_BUSY`` at 1, because
+the core takes no word while it is in reset, and the core takes the word at
+the edge after the one that ends the reset, so the engine can run from the
+next cycle. It runs with the register values from the start of that transfer
+until a write made later in the reset has crossed. ``CONFIG_BUSY`` falls within
+14 APB cycles of the end of the core reset unless such a write is still to
+cross. After an APB reset, ``CONFIG_BUSY`` reads 1 while the reset values
+cross and falls within 12 APB cycles of the end of the reset, or 22 if it was 1
+when the reset began.
 
 Three cases follow from the handshake. A clear written just before an APB
 reset, whose transfer has not started, is lost, and ``FILL_DROPPED`` stays

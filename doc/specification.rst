@@ -581,7 +581,7 @@ each input is driven by ``BUFx2_ASAP7_75t_R``, and each output drives 4 fF.
      - 5000 (50%)
      - 10000 - 35 - 5000 = 4965
      - as above
-   * - east, ``rst_n``, ``scan_*``
+   * - east, ``rst_n``, ``scan_in``, ``scan_out``
      - 1176
      - 588 (50%)
      - 1176 - 35 - 588 = 553
@@ -594,7 +594,7 @@ An output uses the register's clock to output into 4 fF and 30 um of wire
 (118 ps) and the same offset, about 180 ps. Every edge leaves a wide margin
 for these.
 
-Three kinds of input path do more inside the cycle and set the real margin.
+Two kinds of input path do more inside the cycle and set the real margin.
 
 .. list-table:: Input paths that end at a clock gate, south edge
    :header-rows: 1
@@ -633,9 +633,9 @@ handshake, and the table above is its path. The valid pins of the port
 registers (``enq_valid``, ``tagw_valid``, ``fetch_req_valid``,
 ``l2_fill_valid``) drive their leaf gate's enable directly, through only the
 OR with the reset, so they need about 300 ps, and the tightest of them is
-``l2_fill_valid`` against 501. ``scan_en`` in ``func`` reaches the scan enable
-of every flop and gate through a tree of four levels of fanout 16. That takes
-about 300 ps with its wire, plus 45 ps of setup, against 553.
+``l2_fill_valid`` against 501. ``scan_en`` reaches the scan enable of every
+flop and gate through a tree of four levels of fanout 16. It is held constant
+in both signed-off modes and is not timed.
 
 In ``shift`` every port is held to 50% of the 10 ns period, so each has
 10000 - 35 - 5000 = 4965 ps inside, and no shift path is limited by setup.

@@ -87,17 +87,22 @@ eco-fill-error-patch:
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch_shift.tcl RUN_LOG_NAME_STEM=6_eco_shift $(ECO_SETTINGS)
 
 # Each round that stops with DRT-1231 names its cell for the next round.
-eco-fill-error-route:
-	rm -f $(ECO_RESULTS)/6_eco_clear_cells.txt
+# Arguments: the flow's make command, and the run's results and logs.
+define eco_route_rounds
+	rm -f $(2)/6_eco_clear_cells.txt
 	for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
-		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$round \
-			ECO_ROUTE_ROUND=$$round ECO_CLEAR_CELLS=$(ECO_RESULTS)/6_eco_clear_cells.txt ECO_CLEAR_MARGIN_UM=1 && exit 0; \
+		$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$round \
+			ECO_ROUTE_ROUND=$$round ECO_CLEAR_CELLS=$(2)/6_eco_clear_cells.txt ECO_CLEAR_MARGIN_UM=1 && exit 0; \
 		cell=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\)\/[^/]* does not have access point.*/\1/p' \
-			$(ECO_LOGS)/6_eco_route_$$round.log | head -1); \
+			$(3)/6_eco_route_$$round.log | head -1); \
 		test -n "$$cell" || exit 1; \
-		echo "$$cell" >> $(ECO_RESULTS)/6_eco_clear_cells.txt; \
+		echo "$$cell" >> $(2)/6_eco_clear_cells.txt; \
 	done; \
 	echo "eco route: DRT-1231 after $(ECO_ROUTE_ROUNDS) rounds"; exit 1
+endef
+
+eco-fill-error-route:
+	$(call eco_route_rounds,$(ECO_ORFS),$(ECO_RESULTS),$(ECO_LOGS))
 
 # Sign-off of the ECO, then the project's own checks on its database, run
 # from the patched copy where they need the RTL or the bench, and its views.

@@ -64,6 +64,12 @@ class Netlist:
         self.codes = {}
         self.memo = {}
 
+    def rename(self, old, new):
+        self.instances[new] = self.instances.pop(old)
+        for net, source in self.driver.items():
+            if source[0] == old:
+                self.driver[net] = (new, source[1])
+
     def sequential(self, name):
         return SEQUENTIAL.match(self.instances[name]["master"]) is not None
 
@@ -198,6 +204,24 @@ def main():
     # Both synthesised netlists share one code table, so that their
     # signatures compare.
     patched.codes = base.codes
+
+    # A register whose reset or enable the change alters comes back from
+    # synthesis under another type suffix ($_DFF_P_ against $_SDFF_PP0_). It
+    # is the same register, and keeps the name that the database has.
+    def stem(name):
+        return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
+
+    added = {}
+    for name in patched.instances:
+        if patched.sequential(name) and name not in base.instances:
+            added.setdefault(stem(name), []).append(name)
+    for name in sorted(base.instances):
+        if not base.sequential(name) or name in patched.instances or stem(name) == name:
+            continue
+        twins = added.get(stem(name), [])
+        if len(twins) == 1:
+            patched.rename(twins[0], name)
+            print("eco patch: register %s is %s of the base" % (twins[0], name))
 
     base_endpoints = endpoints(base)
     patched_endpoints = endpoints(patched)

@@ -98,7 +98,10 @@ read_parasitics
 # The delay chain at the APB clock's root was sized before the routed tree
 # and puts the APB flops past the core's mean latency at SS. Its stages
 # nearest the port come out until the APB mean latency is nearest the core's.
-trim_apb_padding $::env(ECO_APB_OFFSET_PS)
+# A change that keeps the clock tree leaves the offset out.
+if {[env_var_exists_and_non_empty ECO_APB_OFFSET_PS]} {
+    trim_apb_padding $::env(ECO_APB_OFFSET_PS)
+}
 
 # scan
 # The new flops join chains so that the eight chains still differ by at most

@@ -1,18 +1,22 @@
-ECO ``spare`` (release 1.3, not signed off)
-===========================================
+ECO ``spare`` (spare cells, not released)
+=========================================
 
 Run ``spare`` adds 895 spare cells and 293 tie cells in free sites of the
 signed-off database of run ``leakage`` (release 1.2), for a later fix in metal
 only. ``make eco-spare`` plans the clusters (``flow/spare_plan.py``), inserts
 the cells and routes the tie nets (``flow/eco_spare.tcl``), then writes the
 final report and GDS. The RTL, testbench and reference model are release
-1.1's. The ECO guide is *KATHAK-IPF release 1.3 spare cells*.
+1.1's.
 
 The run routed clean, but its whole sign-off gave SIGNOFF FAIL: the router
 rerouted 595 nets, with new vias and wires on M4 to M6 (clock nets among
-them), and setup at SS fell from +31.0 to +29.3 ps, under the release's floor
-of +30 ps. Release 1.3 is therefore not released. The cause and the fix are
-below.
+them), and setup at SS fell from +31.0 to +29.3 ps, under the floor of
++30 ps. The spare cells are in no release. The fix named below was not made,
+and the stage is outside ``make signoff`` and CI. Its scripts
+(``eco/spare.mk``, ``eco/spare_checks.mk``, ``flow/spare_plan.py``,
+``flow/eco_spare.tcl``, ``scripts/spare_report.tcl``, ``scripts/spare_pick``)
+and its ECO guide, *KATHAK-IPF release 1.3 spare cells*, run and stand at
+commit f428946.
 
 Plan
 ----

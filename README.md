@@ -95,29 +95,20 @@ run `leakage` by flavour (drawn by `flow/vt_picture.py` from its GDS): RVT
 blue, LVT orange, SLVT red, macros outlined. The SLVT cells left are the
 clock gates and tree buffers.
 
-**Release 1.3 (not signed off)** adds 895 spare cells and 293 tie cells in
-43 clusters in free sites of run `leakage`, so that a later fix costs only
-metal and via masks (`runs/eco_spare.rst`, and the ECO guide *KATHAK-IPF
-release 1.3 spare cells*, `doc/spare_cells.rst`). `make eco-spare` builds run
-`spare` from `leakage`, and `make eco-spare-release` adds its sign-off, own
-checks and views. The spare report passes at 25 um (worst 23.7 um for a logic
-type and 21.7 um for a register) and the trial places all 35 of release 1.1's
-added cells. The whole sign-off of run `spare` gave SIGNOFF FAIL: the tie-net
-route rerouted 595 nets, some onto M4 to M6, because the plan put the M2 pins
-of the spare scan flops and XOR gates under routed M2 wires, and setup at SS
-fell to +29.3 ps against the release floor of +30 ps. The misses are listed in
-`tb/pending`. `make signoff` now runs the chain of releases 1.0 to 1.3, and
-`make signoff-base` builds release 1.0 alone with the recipe of before; the
-chain and its `make -n` listing were not run from a clean clone. Releases 1.0
-to 1.2 are unchanged: on a new machine, `make eco`, `make eco-fill-error` and
-`make eco-leakage` rebuilt `leakage` with the same 23,874 swaps, and its
-configuration gave SIGNOFF PASS against its record.
+**Spare cells.** A stage that adds 895 spare cells and 293 tie cells to run
+`leakage` (run `spare`) gave SIGNOFF FAIL and is in no release
+(`runs/eco_spare.rst`). It is outside `make signoff` and CI, and its scripts
+and ECO guide run and stand at commit f428946.
 
-![Spare clusters of run spare](runs/layout_spares.png)
-
-`runs/layout_spares.png` (`flow/spare_picture.py`, from the GDS of run
-`spare`) marks the spare gates red, flops blue and tie cells green, with the
-cluster numbers.
+**Release 1.4** clears the read-stage error flag of the prefetch buffer with
+the core reset, so that a core reset of one edge that cuts off a lookup of a
+line filled with an error no longer leaves `fetch_rsp_error` high with
+`fetch_rsp_valid` low (*KATHAK-IPF interface*, section Prefetch buffer and
+lookup). It is an ECO on the signed-off database of run `leakage`: the RTL and
+testbench changes are patches in `eco/rsp_error/`, applied after release
+1.1's, and `make eco-rsp-error-release` builds and signs off run `rsp_error`.
+Its sign-off measures power and static drop at SS. Release 1.4 is not yet
+signed off.
 
 RTL freeze: the RTL is frozen at commit fc5006b (`rtl/` unchanged since).
 The outline is core 175.392 x 116.910 um and die 179.712 x 121.230 um.
@@ -313,14 +304,17 @@ threads. Other targets:
 | `make eco-fill-error-src`, `make eco-fill-error-bench` | the patched copy of release 1.1 in `build/eco/fill_error/src`, and its lock, design and bench checks with the model check |
 | `make eco-fill-error` | the ECO of release 1.1 on the database of `base_eco`: synthesis of the patched RTL, the ECO's netlist, the patch, repair, incremental route and GDS, as run `fill_error` |
 | `make eco-fill-error-signoff` | the whole `signoff` of run `fill_error`, the own checks on its database (from the patched copy) and its views, with the abstract and pin order compared with release 1.0's |
-| `make signoff-base` | builds and signs off release 1.0 alone, as `make signoff` did before release 1.3 |
-| `make eco-spare-release` | `make eco-spare` and `make eco-spare-signoff`, after `make eco-leakage-release` |
+| `make signoff-base` | builds and signs off release 1.0 alone; `make signoff` then runs `eco-release`, `eco-leakage-release` and `eco-rsp-error-release` after it |
 | `make eco-release` | `make eco-fill-error` and `make eco-fill-error-signoff`, after `make signoff` in the same checkout |
 | `make check-crossing-hold-fails` | shows the crossing hold check failing on a bad input |
 | `make eco-leakage` | the threshold-voltage swap of release 1.2 on the database of `fill_error`, with the final report and GDS, as run `leakage` |
 | `make eco-leakage-signoff` | the whole `signoff` of run `leakage`, release 1.1's own checks and views on its database, and the before-and-after comparison (`make eco-leakage-compare`) |
 | `make eco-leakage-release` | `make eco-leakage` and `make eco-leakage-signoff`, after `make eco-release` in the same checkout |
 | `make eco-leakage-picture`, `make check-leakage-compare-fails` | the flavour picture, and the comparison failing on a bad input |
+| `make eco-rsp-error-src`, `make eco-rsp-error-bench` | the patched copy of release 1.4 in `build/eco/rsp_error/src`, and its lock, design and bench checks with the model check |
+| `make eco-rsp-error` | the ECO of release 1.4 on the database of `leakage`: synthesis of the patched RTL, the ECO's netlist, the patch, repair, incremental route and GDS, as run `rsp_error` |
+| `make eco-rsp-error-signoff`, `make eco-rsp-error-release` | the whole `signoff` of run `rsp_error`, release 1.1's own checks and views on its database and a before-and-after timing comparison; and the ECO with its sign-off, after `make eco-leakage-release` |
+| `make check-rsp-error-test-fails` | the bench of release 1.4 on the RTL without its repair, which must fail in the new reset case alone |
 
 The block is flat, so there is no hierarchy to time flat.
 
