@@ -91,7 +91,7 @@ eco-rsp-error-patch:
 	rm -rf $(RSP_RESULTS) $(RSP_LOGS) $(RSP_REPORTS)
 	mkdir -p $(RSP_RESULTS)
 	python3 flow/eco_patch.py $(RSP_DIR)/netlist_base.json $(RSP_DIR)/netlist_patched.json $(RSP_DIR)/netlist_start.json \
-		$(RSP_RESULTS)/6_eco_patch.tcl --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM
+		$(RSP_RESULTS)/6_eco_patch.tcl --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --simulate --skip-buffers --prefix eco_rsp_
 	cp $(RSP_START)/6_final.odb $(RSP_RESULTS)/6_eco_input.odb
 	cp $(RSP_START)/6_final.sdc $(RSP_RESULTS)/6_eco_input.sdc
 	cp $(RSP_START)/6_final.spef $(RSP_RESULTS)/6_eco_input.spef
@@ -99,7 +99,8 @@ eco-rsp-error-patch:
 	cp $(RSP_DIR)/synth.v $(RSP_RESULTS)/1_2_yosys.v
 	$(RSP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=6_eco_patch $(ECO_SETTINGS) \
 		ECO_PATCH=$(RSP_RESULTS)/6_eco_patch.tcl
-	$(RSP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch_shift.tcl RUN_LOG_NAME_STEM=6_eco_shift $(ECO_SETTINGS)
+	$(RSP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch_shift.tcl RUN_LOG_NAME_STEM=6_eco_shift $(ECO_SETTINGS) \
+		ECO_FILL_PREFIX=ECO_RSP_FILL_
 
 eco-rsp-error-route:
 	$(call eco_route_rounds,$(RSP_ORFS),$(RSP_RESULTS),$(RSP_LOGS))

@@ -14,13 +14,18 @@ import json
 import os
 import re
 import sys
+import zlib
 
 import numpy
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|fakeram|fakeregfile)")
+BUFFER = re.compile(r"^(BUF|HB)[0-9x]")
 CLOCK_PINS = {"CLK", "clk", "rclk", "wclk"}
-# Cones with more inputs than this are compared by structure alone.
+# Cones with more inputs than this are compared by structure alone, or
+# with --simulate on random inputs. The sign-off's equivalence check proves
+# whatever the patch then leaves in place.
 EXHAUSTIVE_INPUTS = 22
+SIMULATED_WORDS = 256
 
 
 def liberty_functions(folder):
@@ -123,6 +128,10 @@ def main():
     parser.add_argument("start")
     parser.add_argument("output")
     parser.add_argument("--liberty", required=True, help="folder of the kit's Liberty files")
+    parser.add_argument("--prefix", default="eco_", help="of the names of copied cells and their nets")
+    parser.add_argument("--skip-buffers", action="store_true", help="copy no buffer of a patched cone")
+    parser.add_argument("--simulate", action="store_true",
+                        help="take larger cones that agree on random inputs as unchanged")
     args = parser.parse_args()
 
     base = Netlist(args.base)
@@ -130,7 +139,7 @@ def main():
     start = Netlist(args.start)
     functions = liberty_functions(args.liberty)
 
-    def support(netlist, net):
+    def support(netlist, net, limit=EXHAUSTIVE_INPUTS):
         """Register outputs and ports that the net's cone reads, by name."""
         seen = set()
         inputs = set()
@@ -149,7 +158,7 @@ def main():
                 for direction, net in netlist.instances[source[0]]["pins"].values():
                     if direction == "INPUT":
                         stack.append(net)
-            if len(inputs) > EXHAUSTIVE_INPUTS:
+            if limit is not None and len(inputs) > limit:
                 return None
         return inputs
 
@@ -162,6 +171,18 @@ def main():
         for position, variable in enumerate(variables):
             bits = ((index >> numpy.uint64(position)) & numpy.uint64(1)).astype(numpy.uint8)
             values[variable] = numpy.packbits(bits).view(numpy.uint64)
+        return evaluate(netlist, net, values, max(rows, 64) // 64)
+
+    def random_table(netlist, net, variables):
+        """The net's value for SIMULATED_WORDS * 64 random assignments, the
+        same for each variable in both netlists."""
+        values = {}
+        for variable in variables:
+            generator = numpy.random.default_rng(zlib.crc32(repr(variable).encode()))
+            values[variable] = generator.integers(0, 1 << 64, size=SIMULATED_WORDS, dtype=numpy.uint64)
+        return evaluate(netlist, net, values, SIMULATED_WORDS)
+
+    def evaluate(netlist, net, values, words):
         memo = {}
         stack = [net]
         while stack:
@@ -185,21 +206,27 @@ def main():
             value = eval(function, {}, {pin: memo[net] for pin, net in inputs.items()})
             if not isinstance(value, numpy.ndarray):
                 # tie cells
-                value = numpy.full(max(rows, 64) // 64, numpy.uint64(0) - numpy.uint64(value & 1), dtype=numpy.uint64)
+                value = numpy.full(words, numpy.uint64(0) - numpy.uint64(value & 1), dtype=numpy.uint64)
             memo[current] = value
             stack.pop()
         return memo[net].tobytes()
 
+    simulated = []
+
     def same_function(net_a, netlist_a, net_b, netlist_b):
-        """True only where both cones are small enough to compare in full and agree."""
+        """True where both cones are small enough to compare in full and agree,
+        or, with --simulate, where larger cones agree on random inputs."""
         inputs_a = support(netlist_a, net_a)
         inputs_b = support(netlist_b, net_b)
-        if inputs_a is None or inputs_b is None:
+        if inputs_a is not None and inputs_b is not None and len(inputs_a | inputs_b) <= EXHAUSTIVE_INPUTS:
+            variables = sorted(inputs_a | inputs_b)
+            return truth_table(netlist_a, net_a, variables) == truth_table(netlist_b, net_b, variables)
+        if not args.simulate:
             return False
-        variables = sorted(inputs_a | inputs_b)
-        if len(variables) > EXHAUSTIVE_INPUTS:
-            return False
-        return truth_table(netlist_a, net_a, variables) == truth_table(netlist_b, net_b, variables)
+        variables = sorted(support(netlist_a, net_a, None) | support(netlist_b, net_b, None))
+        same = random_table(netlist_a, net_a, variables) == random_table(netlist_b, net_b, variables)
+        simulated.append(same)
+        return same
 
     # Both synthesised netlists share one code table, so that their
     # signatures compare.
@@ -315,10 +342,16 @@ def main():
                 if waiting:
                     stack.extend(waiting)
                     continue
+                # Synthesis buffers are left to the repair that follows the
+                # patch, which sizes for the real loads.
+                if args.skip_buffers and BUFFER.match(instance["master"]) and len(inputs) == 1:
+                    resolved[current] = resolved[inputs[0][1]]
+                    stack.pop()
+                    continue
                 index = len(cells)
-                output = "eco_net_%d" % index
+                output = "%snet_%d" % (args.prefix, index)
                 nets.append(output)
-                cells.append(("eco_cell_%d" % index, instance["master"], source[0],
+                cells.append(("%scell_%d" % (args.prefix, index), instance["master"], source[0],
                               [(pin, resolved[net]) for pin, net in inputs] + [(source[1], ("net", output))]))
                 resolved[current] = ("net", output)
             stack.pop()
@@ -366,6 +399,9 @@ def main():
         handle.write("set eco_connections %s\n" % tcl([(list(key), target) for key, target in connections]))
         handle.write("set eco_registers %s\n" % tcl(registers))
 
+    if args.simulate:
+        print("eco patch: %d endpoints with larger cones compared on %d random inputs, %d of them equal"
+              % (len(simulated), SIMULATED_WORDS * 64, sum(simulated)))
     print("eco patch: %d endpoints changed, %d new registers, %d cells copied" % (len(changed), len(registers), len(cells)))
     for key in changed:
         print("eco patch: changed %s/%s" % key)

@@ -19,7 +19,7 @@ global_route -start_incremental
 source $::env(ECO_PATCH)
 set new_cells {}
 foreach name $eco_nets {
-    odb::dbNet_create $block $name
+    if {[odb::dbNet_create $block $name] eq "NULL"} { error "eco: net $name exists already" }
 }
 foreach register $eco_registers {
     lassign $register name master pins sibling
@@ -52,6 +52,7 @@ foreach register $eco_registers {
 foreach cell $eco_cells {
     lassign $cell name master origin pins
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    if {$inst eq "NULL"} { error "eco: cannot create $name ($master)" }
     foreach {pin target} [concat {*}$pins] {
         [$inst findITerm $pin] connect [target_net $target]
     }
@@ -74,7 +75,7 @@ foreach connection $eco_connections {
 # the detailed placer finds them free sites.
 foreach pass {1 2} {
     foreach inst $new_cells {
-        if {[$inst getPlacementStatus] eq "PLACED" && [string match eco_cell_* [$inst getName]] == 0} continue
+        if {[$inst getPlacementStatus] eq "PLACED" && [string match eco_*cell_* [$inst getName]] == 0} continue
         place_at_centre $inst
     }
 }

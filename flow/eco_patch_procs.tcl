@@ -553,6 +553,7 @@ proc fill_gaps {prefix masters} {
                     lassign $fill width master
                     if {$x + $width > $low} continue
                     set inst [odb::dbInst_create $block $master ${prefix}[incr count]]
+                    if {$inst eq "NULL"} { error "eco: cannot create fill ${prefix}$count" }
                     $inst setOrient $orient
                     $inst setLocation $x $y
                     $inst setPlacementStatus PLACED

@@ -33,7 +33,10 @@ foreach inst [$block getInsts] {
     }
 }
 restore_fillers $::env(RESULTS_DIR)/6_eco_fillers.txt $new_cells
-fill_gaps ECO_FILL_ $::env(FILL_CELLS)
+# each ECO's fill gets names of its own
+set fill_prefix ECO_FILL_
+if {[env_var_exists_and_non_empty ECO_FILL_PREFIX]} { set fill_prefix $::env(ECO_FILL_PREFIX) }
+fill_gaps $fill_prefix $::env(FILL_CELLS)
 global_connect
 check_placement
 

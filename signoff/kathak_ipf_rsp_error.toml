@@ -104,22 +104,47 @@ corner = "SS"
 [frozen]
 start = "build/flow/results/asap7/kathak_ipf/leakage/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["M8", "V8", "M9"]
-reason = "release 1.4 changes the fan-in of one response register and routes on the signal layers alone"
+layers = ["V7", "M8", "V8", "M9"]
+except = [
+    # the gate of the old cone of read_error, which the patch leaves dead
+    "u_buffer._15615_",
+]
+reason = "release 1.4 changes the fan-in of one response register, removes the gate that it leaves dead, and routes on the signal layers alone, below M8"
 
-# The patch copies the few gates of the changed cone; repair adds a few.
+# The patched cone is three cells (an inverter of the reset, an OR3 and an
+# inverter), and repair needed none.
 [[goal]]
 figure = "cells_added"
-max = 20
+max = 3
+
+[[goal]]
+figure = "cells_removed"
+max = 1
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
-figure = "nets_rerouted"
-max = 50
+figure = "cells_resized"
+max = 0
 
+# The six nets of the new and changed pins.
+[[goal]]
+figure = "nets_rerouted"
+max = 6
+
+# Release 1.2 gave 2.6081 mW of leakage and 116.45 mW in all at SS (its
+# layout under this configuration); the three cells add well under 1 uW.
+[[goal]]
+figure = "leakage_power_mw"
+max = 2.6090
+
+[[goal]]
+figure = "power_mw"
+max = 116.50
+
+# release 1.2's floors: setup at +30 ps, and hold no worse than +8.7 ps at FF
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.030
