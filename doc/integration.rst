@@ -9,7 +9,8 @@ notes give what the chip team needs to place, connect, clock and time the
 copies.
 
 The measured figures below are those of run ``base_eco``, the signed-off
-layout of release 1.0, and each table names it.
+layout of release 1.0, except in Supplies and in the sections of the later
+releases, and each table names its run. The current release is 1.4.
 
 Views
 -----
@@ -292,14 +293,15 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at the slow
 corner. Its supply pins are its M9 straps, 1.6 um wide at a pitch of 10.8 um
 for each rail, and the top's grid connects to them from above.
 
-The die's static drop budget is 3% of the supply on each rail (18.9 mV at
-0.63 V), and it is shared between the top's grid and the block's own. The
-block's part, from its M9 pins to any cell or macro, is 1.76% (12.3 mV) on
-``VSS`` and 1.49% (10.4 mV) on ``VDD`` in the whole sign-off of run
-``base_eco``, which leaves 1.24% (7.8 mV) for the top's grid from its bumps
-to the block's M9 pins.
+The die's static drop budget is 3% of 0.63 V on each rail, 18.9 mV, shared
+between the top's grid and the block's own, whose drops add. The block's part,
+from its M9 pins to any cell or macro, is measured at SS and 0.63 V at the
+power of the sustained workload. In the whole sign-off of run ``rsp_error``
+(release 1.4) it is 13.6 mV (2.17%) on ``VSS`` and 11.6 mV (1.84%) on ``VDD``,
+both at the queue macro. That leaves the top's grid, from its bumps to the
+block's M9 pins, 5.3 mV (0.84%) on ``VSS`` and 7.3 mV (1.16%) on ``VDD``.
 
-.. list-table:: Block power on the sustained workload, run ``base_eco``
+.. list-table:: Block power on the sustained workload at SS, run ``rsp_error``
    :header-rows: 1
    :widths: 50 25 25
 
@@ -309,18 +311,19 @@ to the block's M9 pins.
    * - 17 SRAM macros, from the power stated for each master
      - 106.9 mW
      - 10.26 W
-   * - standard cells, 6.1 mW of it the clock tree
-     - 11.1 mW
-     - 1.07 W
+   * - standard cells, 5.8 mW of it the clock tree
+     - 9.6 mW
+     - 0.92 W
    * - total
-     - 118.0 mW
-     - 11.33 W
+     - 116.5 mW
+     - 11.18 W
 
-The figures are those of the whole sign-off of run ``base_eco``. The
+The figures are those of the whole sign-off of run ``rsp_error``. The
 specification's planning estimate for the macros was 58 mW, so the top's grid
 should be planned on the larger figure above. The macro rows draw the densest
 current of the block, so the top's bumps serve it best near the south-west
-and north-east corners.
+and north-east corners. The worst point of both rails is the queue macro on
+the west edge.
 
 Budgets for the neighbours
 --------------------------
@@ -578,3 +581,69 @@ At FF the ``apb_pclk`` pin may therefore lag the ``clk`` pin by at most
 33.9 ps and lead it by at most 28.4 ps in ``shift``. The hold slack inside
 the block is +38.0 ps at SS, +22.7 ps at TT and +12.6 ps at FF, the last on
 the L2 fill port register ``fill_data_q[161]``.
+
+Release 1.4
+-----------
+
+Release 1.4 (run ``rsp_error``) clears the prefetch buffer's read-stage error
+flag with the core reset, so that ``fetch_rsp_error`` is 0 in every cycle in
+which ``fetch_rsp_valid`` is low, also after a core reset of one edge that cuts
+off a lookup (*KATHAK-IPF interface*, section Prefetch buffer and lookup). It
+adds three cells to release 1.2's layout and removes one. For the chip top:
+
+* The LEF abstract and the pin order equal those of release 1.0. The GDS,
+  netlist, SPEF and timing models are new.
+* The router moved 18 clock nets of the tree's trunk and gate outputs near
+  the new cells, so the clock latencies below differ from release 1.2's by
+  at most 0.7 ps.
+* The block's static drop is given at SS, 0.63 V, in Supplies above.
+
+.. list-table:: Clock latency at the block's registers, run ``rsp_error`` (ps)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - ``clk`` mean
+     - ``clk`` earliest to latest (late)
+     - ``apb_pclk`` mean
+     - ``apb_pclk`` earliest to latest (late)
+   * - SS
+     - 294.9
+     - 296.8 to 343.7
+     - 306.6
+     - 323.5 to 327.2
+   * - TT
+     - 230.8
+     - 236.0 to 265.4
+     - 235.9
+     - 248.3 to 251.6
+   * - FF
+     - 195.8
+     - 198.3 to 225.7
+     - 196.2
+     - 206.0 to 209.2
+
+.. list-table:: Hold slack of the clock-domain crossings in ``shift``, run ``rsp_error`` (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Direction
+     - SS
+     - TT
+     - FF
+   * - ``apb_pclk`` to ``clk`` (configuration word)
+     - +103.7
+     - +54.8
+     - +28.7
+   * - ``clk`` to ``apb_pclk`` (``FILL_ERROR`` bit)
+     - +90.0
+     - +57.0
+     - +33.3
+   * - ``scan_out[7]``
+     - +231.9
+     - +150.2
+     - +100.5
+
+At FF the ``apb_pclk`` pin may therefore lag the ``clk`` pin by at most
+33.3 ps and lead it by at most 28.7 ps in ``shift``. The hold slack inside
+the block is +38.0 ps at SS, +22.7 ps at TT and +12.6 ps at FF.

@@ -487,7 +487,8 @@ the APB domain while the request is high. A transfer starts after every
 write to ``CONTROL``, after a write to ``STATUS`` with a 1 in
 ``FILL_DROPPED`` or (from release 1.1) ``FILL_ERROR``, once after
 the APB reset ends, and whenever the core asks for the word, which it does
-from the second edge of its own reset. A write during a transfer updates the
+from the second edge of its own reset (for a reset of one edge, the edge that
+ends it). A write during a transfer updates the
 register at once, and its value crosses in a second transfer after the first
 one ends, so the core always ends with the last value written. A clear is
 applied once.

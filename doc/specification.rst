@@ -532,7 +532,7 @@ the flow sets 8.4e-3 and 8.9e-3 kohm/um from the extraction rules first.
 The static drop from the M9 pins must stay within 3% of the supply on each
 rail, 18.9 mV at 0.63 V. A grid and drop analysis with the macro power above
 runs at the floorplan, before placement work starts. Sign-off then measures
-each rail at the sign-off power.
+each rail at SS, at the power of the sustained workload at that corner.
 
 Derivations
 -----------

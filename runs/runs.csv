@@ -62,3 +62,5 @@ fill_error_clean4,96,make eco-release in the fourth clean clone at 163d76b after
 leakage_clean4,96,make eco-leakage-release in the fourth clean clone at 43b5a9c after make signoff and make eco-release (SIGNOFF PASS; own checks and views pass; DEF equal),31.0,0.0,12.6,0,0,11970,58,38880,eco_leakage.rst
 leakage_rebuild6,96,make eco and eco-fill-error and eco-leakage rebuilt leakage on a new machine (23874 swaps on 19407 cells as before); its configuration gives SIGNOFF PASS against the record,31.0,0.0,12.6,0,0,11970,58,38880,eco_spare.rst
 spare,96,spare cells on leakage through GDS and whole sign-off (SIGNOFF FAIL: 595 nets rerouted onto M4 to M6 and setup 29.3 ps; spare report and trial pass),29.3,0.0,12.0,0,0,,,40068,eco_spare.rst
+rsp_error,96,"release 1.4 ECO on leakage through GDS and whole sign-off (3 cells added, 1 removed, 38 nets rerouted; record run SIGNOFF PASS)",30.7,0.0,12.6,0,0,11970,58,38882,eco_rsp_error.rst
+leakage_ss,96,"release 1.2 power and static drop at SS under release 1.4 configuration (VSS 13.6 mV, VDD 11.6 mV, 116.45 mW)",,,,not run,not run,,,,eco_rsp_error.rst

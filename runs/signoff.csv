@@ -62,3 +62,24 @@ kathak_ipf_leakage,setup_slack_ns,0.031029
 kathak_ipf_leakage,synth_cells,32329
 kathak_ipf_leakage,timed_endpoints,41512
 kathak_ipf_leakage,wire_length_um,278792
+kathak_ipf_rsp_error,bench_fill_gbps,27.211
+kathak_ipf_rsp_error,bench_idle_end_ns,4253.59
+kathak_ipf_rsp_error,bench_idle_start_ns,3852.58
+kathak_ipf_rsp_error,bench_lookup_latency_cycles,3
+kathak_ipf_rsp_error,bench_probe_rate,1
+kathak_ipf_rsp_error,bench_request_latency_cycles,6
+kathak_ipf_rsp_error,bench_sustain_end_ns,3764.96
+kathak_ipf_rsp_error,bench_sustain_start_ns,942.564
+kathak_ipf_rsp_error,cell_area_um2,6881.59
+kathak_ipf_rsp_error,core_area_um2,20505.1
+kathak_ipf_rsp_error,die_area_um2,21786.5
+kathak_ipf_rsp_error,excepted_endpoints,32
+kathak_ipf_rsp_error,exceptions,6
+kathak_ipf_rsp_error,hold_slack_ns,0.012628
+kathak_ipf_rsp_error,max_delays_ns,1.176
+kathak_ipf_rsp_error,period_ns,1.176
+kathak_ipf_rsp_error,power_mw,116.453
+kathak_ipf_rsp_error,setup_slack_ns,0.030679
+kathak_ipf_rsp_error,synth_cells,32035
+kathak_ipf_rsp_error,timed_endpoints,41512
+kathak_ipf_rsp_error,wire_length_um,278806

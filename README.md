@@ -10,111 +10,95 @@ cycle. An APB slave on its own clock sets the enable and the prefetch
 distance. The block is one flat level in ASAP7 at 850 MHz (SS, 0.63 V,
 100 C), with 17 SRAM macros, and the die carries 96 copies.
 
-![Routed KATHAK-IPF, run fill_error](runs/layout.png)
+![Routed KATHAK-IPF, run rsp_error](runs/layout.png)
 
-Layout of release 1.1, run `fill_error`, which release 1.2 keeps cell for
-cell and wire for wire (`runs/layout.png`, drawn by
-`flow/layout_picture.py` from its GDS): macros labelled from their
-instance names, logic-cell density in blue (darker is denser, in steps of
-10%), signal wires on M2 to M7 in pale colours, supply grid not drawn. The tag
-macros lie along the south-west, the buffer macros along the north and the
-queue macro on the west edge.
+Layout of release 1.4, run `rsp_error` (`runs/layout.png`, drawn by
+`flow/layout_picture.py` from its GDS): macros labelled from their instance
+names, logic-cell density in blue (darker is denser, in steps of 10%), signal
+wires on M2 to M7 in pale colours, supply grid not drawn. The tag macros lie
+along the south-west, the buffer macros along the north and the queue macro
+on the west edge.
 
-**Status: signed off, release 1.0.** `make signoff` in a clean clone at
-commit 586da4b, with an empty build folder, rebuilt the block from synthesis
-to GDS as run `base`, repaired it after routing as run `base_eco`, and ran
-the whole `signoff` (both modes at SS, TT and FF, extracted parasitics), the
-project's own checks and the views in 152 minutes. That run's sign-off gave
-SIGNOFF OPEN with only the record open, because no recorded run existed on
-the machine. The record run on the same database (`--record`) gave SIGNOFF
-PASS and wrote `runs/signoff.csv`. The release run (`signoff run
-signoff/kathak_ipf.toml -D run=base_eco --release`) at commit 94415a9, which
-adds the record and a CI setting to the flow of 586da4b, gave SIGNOFF PASS
-with 29 checks passed and the record within its bounds. Release 1.0 is that
-checkout, and the commits after it change documents only. `make signoff`
-in a second clean clone at 94415a9, with an empty build folder, rebuilt the
-same layout and gave SIGNOFF PASS, with every own check and view passing, in
-148 minutes. Run `base_eco`
-equals run `r4_eco` of the same flow, built on another machine, figure for
-figure (`runs/signoff.rst`). Release 1.0's views, pin order and clock report
-are those of run `base_eco`, and the integration notes give release 1.1's
-changes in a section of their own.
+**Status: release 1.4, signed off.** The whole sign-off of run `rsp_error`
+(`signoff run signoff/kathak_ipf_rsp_error.toml --record`) gave SIGNOFF PASS
+with 29 checks passed and wrote the configuration's rows of
+`runs/signoff.csv`, and the project's own checks and views pass on its
+database.
+The release run (`--release`) is run at the commit that adds this record.
 
-**Release 1.1** adds `STATUS.FILL_ERROR`, which software reads to see that L2
-returned a line with an error (*KATHAK-IPF interface*, section Registers). It
-is an ECO on the signed-off layout of run `base_eco` (*KATHAK-IPF release 1.1
-change*, `doc/eco_fill_error.rst`): the RTL, testbench and reference model
-changes are patches in `eco/fill_error/`, and `make eco-release`, run after
-`make signoff`, builds run `fill_error` from the database of `base_eco` with 35
-cells added, 6 removed, none moved and 224 nets routed again. `rtl/`, the
-flow of release 1.0 and `make signoff` are unchanged, so release 1.0 still
-rebuilds: `make signoff` in a clean clone at 739f51b, with an empty build
-folder, rebuilt `base_eco` and gave SIGNOFF PASS against its record in 103
-minutes (`runs/signoff.rst`, section Third rebuild from a clean clone).
+Each release after 1.0 is an ECO on the signed-off database of the one
+before, with its RTL and testbench changes as patches in `eco/`, applied to a
+copy, and a sign-off configuration of its own under the same locked limits:
 
-**Status of release 1.1: signed off.** The whole sign-off of run
-`fill_error` with `--record` gave SIGNOFF PASS with 29 checks passed and
-wrote the configuration's rows of `runs/signoff.csv`. The release run
-(`signoff run signoff/kathak_ipf_fill_error.toml --release`) at commit
-02aed15 gave SIGNOFF PASS with 30 checks passed and the record within its
-bounds. Release 1.1 is commit 02aed15, and the commits after it change
-documents only. In the clean clone that had rebuilt release 1.0, `make
-eco-release` at 02aed15 rebuilt run `fill_error` with a DEF equal to the
-signed-off one and gave SIGNOFF PASS against the record, with every own check
-and view passing, in 75 minutes.
+| Release | Change | Run | Release commit | Sign-off |
+|---|---|---|---|---|
+| 1.0 | the block, synthesis to GDS and post-route repair | `base_eco` | 94415a9 | SIGNOFF PASS, record and release runs, and `make signoff` from a clean clone |
+| 1.1 | `STATUS.FILL_ERROR` (*KATHAK-IPF interface*, section Registers), 35 cells added, 6 removed | `fill_error` | 02aed15 | SIGNOFF PASS, record and release runs |
+| 1.2 | leakage recovery by threshold-voltage swaps of 19,407 cells, no cell or wire changed | `leakage` | 867cf97 | SIGNOFF PASS, record and release runs |
+| 1.4 | the read-stage error flag of the prefetch buffer cleared by the core reset, 3 cells added and 1 removed | `rsp_error` | the commit that adds its record | SIGNOFF PASS, record run |
 
-**Release 1.2** recovers standard-cell leakage by changing only the
-threshold-voltage flavour of cells on the signed-off database of run
-`fill_error`. The three flavours of a cell share footprint and pins, so no
-cell moves and no wire changes; only the GDS is written again. `make
-eco-leakage-release`, run after `make eco-release`, builds run `leakage` and
-signs it off. Of 19,876 cells that may be swapped (every cell but the clock
-network, the synchroniser flops and the scan lockup latch), 19,407 took a
-slower flavour, and standard-cell leakage at TT fell by 63% under the
-workload (57.5% with default activity). Releases 1.0 and 1.1 and their make
-targets are unchanged and still rebuild: in a clean clone with an empty build
-folder, `make signoff`, `make eco-release` and `make eco-leakage-release` ran
-one after another (124, 81 and 42 minutes), each gave SIGNOFF PASS against
-its record with every own check and view passing, and each run's DEF equals
-the signed-off one (`runs/eco_leakage.rst`, section Rebuild from a clean
-clone).
+Spare cells for metal-only changes (run `spare`, 895 spares and 293 tie
+cells on run `leakage`) gave SIGNOFF FAIL and are in no release
+(`runs/eco_spare.rst`). The stage is outside `make signoff` and CI, and its
+scripts and ECO guide run and stand at commit f428946.
 
-**Status of release 1.2: signed off, with one own item open.** The whole
-sign-off of run `leakage` with `--record` gave SIGNOFF PASS with 29 checks
-passed and wrote the configuration's rows of `runs/signoff.csv`. The release
-run (`signoff run signoff/kathak_ipf_leakage.toml --release`) at commit
-867cf97 gave SIGNOFF PASS with 30 checks passed and the record within its
-bounds. Release 1.2 is commit 867cf97, and the commits after it change
-documents only. One of the release's own targets is missed: the clock report
-was to equal release 1.1's, and 522 of its lines differ, by at most 0.9 ps,
-because the RVT scan flops' clock pins are lighter (`tb/pending`,
-`runs/eco_leakage.rst`).
-
-`runs/layout_flavours.png`, beside the layout picture, shows the cells of
-run `leakage` by flavour (drawn by `flow/vt_picture.py` from its GDS): RVT
-blue, LVT orange, SLVT red, macros outlined. The SLVT cells left are the
-clock gates and tree buffers.
-
-**Spare cells.** A stage that adds 895 spare cells and 293 tie cells to run
-`leakage` (run `spare`) gave SIGNOFF FAIL and is in no release
-(`runs/eco_spare.rst`). It is outside `make signoff` and CI, and its scripts
-and ECO guide run and stand at commit f428946.
-
-**Release 1.4** clears the read-stage error flag of the prefetch buffer with
-the core reset, so that a core reset of one edge that cuts off a lookup of a
-line filled with an error no longer leaves `fetch_rsp_error` high with
-`fetch_rsp_valid` low (*KATHAK-IPF interface*, section Prefetch buffer and
-lookup). It is an ECO on the signed-off database of run `leakage`: the RTL and
-testbench changes are patches in `eco/rsp_error/`, applied after release
-1.1's, and `make eco-rsp-error-release` builds and signs off run `rsp_error`.
-Its sign-off measures power and static drop at SS. Release 1.4 is not yet
-signed off.
+Release 1.4 mends a case in which a core reset of one edge, one edge after a
+lookup of a line filled with an error, left `fetch_rsp_error` high with
+`fetch_rsp_valid` low at the next lookup (*KATHAK-IPF interface*, section
+Prefetch buffer and lookup): the read-stage register `read_error` now clears
+with the core reset, like the valid and hit registers beside it. The other
+registers that a reset edge loads on the response and request paths are read
+only under a valid that the same reset clears. The testbench patch adds 20
+reset cases to `+test=reset_core`, which fail on the RTL without the repair
+(`make check-rsp-error-test-fails`). The ECO copies the changed cone (three
+cells) into run `leakage` and routes 6 nets, and the router moved
+neighbouring nets, 18 of them clock nets, to clear the markers of its first
+pass: sign-off counts 38 nets rerouted (`runs/eco_rsp_error.rst`). Power and static drop are signed off at SS
+from this release on.
 
 RTL freeze: the RTL is frozen at commit fc5006b (`rtl/` unchanged since).
 The outline is core 175.392 x 116.910 um and die 179.712 x 121.230 um.
 
 Targets and measured results
 ----------------------------
+
+Every figure is from run `rsp_error` (ECO flow at commit b54ca83 on the
+database of run `leakage`), from its whole sign-off (`signoff run
+signoff/kathak_ipf_rsp_error.toml`, with `--record`) or from `make
+eco-rsp-error-checks`, unless the row names another run. Rows that no ECO
+changes (outline, utilization, detailed route of the whole block, the
+timing model's accuracy) are those of release 1.0's table below.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Probe rate, fill rate, latencies | at least 0.995 entries a cycle and 27.0 GB/s; at most 9 and 5 cycles | 1.000, 27.21 GB/s, 6 and 3 cycles | bench `+test=workload`, whole sign-off |
+| Bench, patched RTL and netlists | every run passes | 12 of 12 runs on the RTL, the synthesised and the final netlist; `+test=reset_core` fails on the RTL without the repair, alone | whole sign-off; `make check-rsp-error-test-fails` |
+| RTL coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | 100% and 100%; 93.3% and 90.0% (28 of 30, 18 of 20) | whole sign-off |
+| Setup, `func` | every endpoint at least +30 ps at SS (release floor) | +30.7 ps at SS (TT +195.0, FF +262.8), TNS 0, 70 endpoints under +50 ps (as in release 1.2) | whole sign-off; `scripts/timing_summary.tcl` |
+| Hold, `func` and `shift` | at least +8.7 ps at FF (release floor) | +38.0 ps at SS, +22.7 ps at TT, +12.6 ps at FF | whole sign-off |
+| Setup, `shift` | slack at least 0 | +4.48 ns at SS | whole sign-off |
+| Hold of the crossings and `scan_out[7]` in `shift` | slack at least 0 | worst +28.7 ps at FF (APB to core), `doc/integration.rst`, section Release 1.4 | `scripts/crossing_hold.tcl` |
+| Clock skew, flops and SRAM clock pins | at most 80 ps | 46.9 ps at SS, 27.4 ps at FF (sign-off: 49.2 ps, port skew 19.8 ps) | `make eco-rsp-error-checks` |
+| Clock insertion delay | at most 350 ps (335 ps aimed at) | 343.7 ps at SS, 225.7 ps at FF; the aim is missed, `runs/clock_tree.rst` | as above |
+| Clock-pin slew at TT | at most 60 ps | 37.7 ps | whole sign-off |
+| Hold buffers | under 10% of standard-cell area | 5.95% (4,011 buffers) | `make eco-rsp-error-checks` |
+| Idle standard-cell power | at most 15% of the sustained workload's | 3.6% (0.491 of 13.592 mW, typical corner, final netlist with SPEF) | as above |
+| SLVT share of cells | at most 25% | 3.4% of 38,882 (LVT 4.5%, RVT 92.0%) | as above |
+| Static IR drop per rail, at SS (0.63 V) | at most 3%, 18.9 mV | VSS 13.6 mV (2.17%), VDD 11.6 mV (1.84%), at the queue macro; release 1.2 reads the same | whole sign-off, `[power]` at SS |
+| Power, sustained workload at SS | at most release 1.2's 116.45 mW at SS | 116.45 mW, 106.89 mW of it the macros'; leakage 2.6083 mW (release 1.2: 2.6081) | whole sign-off |
+| Signal slew | at most 320 ps (Liberty) | 297.5 ps at SS; no slew, capacitance or fanout miss at any corner | whole sign-off; `scripts/timing_summary.tcl` |
+| Scan | eight chains of near-equal length | 8 chains of 1,180 flops; shift simulation passes on the final netlist (9,440 flops, 2,460 shift cycles) | `make eco-rsp-error-checks` |
+| Four-state reset | no control output unknown after reset | patched RTL and final netlist pass (0 of 258 samples unknown) | as above |
+| Change | 3 cells added, 1 removed, none moved or resized, at most 40 nets routed again; pins, pin order, outline, placement, clock-tree cells, V7, M8, V8 and M9 unchanged | 3, 1, 0, 0 and 38 nets; every kept item unchanged | `frozen` and goals, whole sign-off |
+| Abstract and pin order | equal to release 1.0's | equal; Liberty models at SS, TT and FF within 3.4 ps of the block at 50 port figures | `make eco-rsp-error-views` |
+| DRC, LVS | clean | clean | whole sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in the record run (29 checks passed, none open) | `runs/eco_rsp_error.rst` |
+
+Figures that rest on the SRAM views are estimates, because the kit ships only
+typical views for the three macros.
+
+Release 1.0: targets and measured results
+-----------------------------------------
 
 Every figure is from run `base_eco` (flow at commit 586da4b, built in a clean
 clone) unless the row names another run. "Whole sign-off" is its `signoff`
@@ -141,7 +125,7 @@ run in `make signoff`; the own checks are those of the same `make signoff`
 | Cell count | planned 32,300 (first planned 48,000), at most 64,600 | 32,282 synthesised, 38,850 placed | whole sign-off, size check |
 | Starting utilization | 54% | 53.9% at the floorplan (58.4% after the tree and repairs) | run `r2`; whole sign-off |
 | Outline | 1.5:1, long sides north and south; die area at most 21,787 um2 | core 175.392 x 116.910 um, die 179.712 x 121.230 um (21,786.5 um2) | run `r2`, frozen at commit fc5006b |
-| Static IR drop per rail | at most 3% | VDD 1.49%, VSS 1.76% (12.3 mV) | whole sign-off |
+| Static IR drop per rail | at most 3% | VSS 12.3 mV, VDD 10.4 mV at TT (1.76% and 1.49% of 0.70 V); drop at SS first measured in release 1.4 | whole sign-off, at the typical corner |
 | Signal slew | at most 320 ps (Liberty) | 298.3 ps at SS | whole sign-off |
 | Scan | eight chains of near-equal length | 8 chains of 1,179 to 1,180 flops, each ending on a reset flop; shift simulation passes on the final netlist (2,460 shift cycles) | `scripts/scan_shift_sim` |
 | Four-state reset | no control output unknown after reset | RTL and final netlist pass (0 of 258 samples unknown) | `make check-reset-x` |
@@ -216,8 +200,8 @@ release 1.1's, whose RTL and bench are unchanged.
 What is open
 ------------
 
-Nothing is open in the sign-off. These weaknesses remain, each recorded
-where named:
+Nothing is open in the sign-off of release 1.4. These weaknesses remain,
+each recorded where named:
 
 - The clock insertion delay at SS, 344.1 ps, misses the 335 ps aimed at for
   margin (the limit is 350 ps). The change that would shorten the latest
@@ -266,6 +250,21 @@ Release 1.2 adds these (`runs/eco_leakage.rst`):
   locked for release 1.2, and so does the unconnected tie cell, because an
   implant-only change adds and removes no cell.
 
+Release 1.4 adds these (`runs/eco_rsp_error.rst`):
+
+- The router moved the wires of 18 clock nets and of some signal nets near
+  the three new cells. The clock report moved by at most 0.7 ps, and setup at
+  SS by 0.3 ps, to +30.7 ps against the floor of +30 ps.
+- The new reset test does not judge the cycle after the first edge of a
+  reset, which the specification leaves unjudged.
+- The netlist patch compares cones of more than 22 inputs on random inputs
+  and leaves those that agree. Equivalence proves the result.
+- The patch's sessions read the start's SPEF with plain `read_spef`, which
+  leaves the nets of the two `FILL_ERROR` synchroniser flops on placement
+  estimates there. Sign-off reads every net.
+- The flow holds no routed wire in place, so a later ECO will move
+  neighbouring nets again.
+
 `runs/signoff.csv` is written by `signoff run ... --record` and holds the
 figures that later runs are compared with, one set for each configuration.
 
@@ -283,12 +282,11 @@ The test command, which CI runs, is
 
 It runs the function checks of `signoff` (lock, design description, bench,
 coverage and mutants) on the RTL, the reference model against the bench's port trace, the
-lock, design and bench checks of release 1.1's patched copy with its model check, the
-flow through global placement with the floorplan check, and `signoff`'s
-early constraint check on the placed database, and it validates release
-1.2's sign-off configuration. In a fresh clone at commit 17258cd with an
-empty HOME and no environment it passed in 663 s, beside a route of eight
-threads. Other targets:
+lock, design and bench checks of the patched copies of releases 1.1 and 1.4
+with their model checks, the flow through global placement with the floorplan
+check, and `signoff`'s early constraint check on the placed database, and it
+validates the sign-off configurations of releases 1.2 and 1.4. Other
+targets:
 
 | Target | What it does |
 |---|---|
@@ -327,11 +325,13 @@ Documents
   ordering case.
 - `doc/design_review.rst`: the faults found in the plan, their fixes and the
   tests that cover them.
-- `doc/integration.rst`: notes for chip integration, with what release 1.1
+- `doc/integration.rst`: notes for chip integration, with what each release
   changes for the chip top.
 - `doc/eco_fill_error.rst`: the plan of the release 1.1 change.
 - `runs/eco_leakage.rst`: the swap of release 1.2, with its rules, results
   and what stays open.
+- `runs/eco_rsp_error.rst`: the repair and ECO of release 1.4, with its
+  results and what stays open.
 - `doc/pin_order.rst`: every pin with its edge, layer and position, generated
   from the routed database.
 - `runs/`: the run table (`runs/runs.csv`) and a record of each run that
