@@ -152,7 +152,11 @@ database (``signoff run signoff/kathak_ipf_rsp_error.toml -D run=leakage
 The whole sign-off gave SIGNOFF FAIL with 28 checks passed at first: the goal
 of 6 nets rerouted did not allow for the router's neighbours, and no record
 existed. The goal was set to 40 with that reason, and the record run
-(``--record``) then gave SIGNOFF PASS with 29 checks passed.
+(``--record``) then gave SIGNOFF PASS with 29 checks passed. The release run
+(``--release``) at commit 66cc885, which adds the record, gave SIGNOFF PASS
+with 30 checks passed and the record within its bounds::
+
+    SIGNOFF PASS kathak_ipf_rsp_error: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 What failed or went unchecked
 -----------------------------

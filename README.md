@@ -23,8 +23,10 @@ on the west edge.
 (`signoff run signoff/kathak_ipf_rsp_error.toml --record`) gave SIGNOFF PASS
 with 29 checks passed and wrote the configuration's rows of
 `runs/signoff.csv`, and the project's own checks and views pass on its
-database.
-The release run (`--release`) is run at the commit that adds this record.
+database. The release run (`signoff run signoff/kathak_ipf_rsp_error.toml
+--release`) at commit 66cc885 gave SIGNOFF PASS with 30 checks passed and the
+record within its bounds. Release 1.4 is commit 66cc885, and the commits after
+it change documents only.
 
 Each release after 1.0 is an ECO on the signed-off database of the one
 before, with its RTL and testbench changes as patches in `eco/`, applied to a
@@ -35,7 +37,7 @@ copy, and a sign-off configuration of its own under the same locked limits:
 | 1.0 | the block, synthesis to GDS and post-route repair | `base_eco` | 94415a9 | SIGNOFF PASS, record and release runs, and `make signoff` from a clean clone |
 | 1.1 | `STATUS.FILL_ERROR` (*KATHAK-IPF interface*, section Registers), 35 cells added, 6 removed | `fill_error` | 02aed15 | SIGNOFF PASS, record and release runs |
 | 1.2 | leakage recovery by threshold-voltage swaps of 19,407 cells, no cell or wire changed | `leakage` | 867cf97 | SIGNOFF PASS, record and release runs |
-| 1.4 | the read-stage error flag of the prefetch buffer cleared by the core reset, 3 cells added and 1 removed | `rsp_error` | the commit that adds its record | SIGNOFF PASS, record run |
+| 1.4 | the read-stage error flag of the prefetch buffer cleared by the core reset, 3 cells added and 1 removed | `rsp_error` | 66cc885 | SIGNOFF PASS, record and release runs |
 
 Spare cells for metal-only changes (run `spare`, 895 spares and 293 tie
 cells on run `leakage`) gave SIGNOFF FAIL and are in no release
@@ -92,7 +94,7 @@ timing model's accuracy) are those of release 1.0's table below.
 | Change | 3 cells added, 1 removed, none moved or resized, at most 40 nets routed again; pins, pin order, outline, placement, clock-tree cells, V7, M8, V8 and M9 unchanged | 3, 1, 0, 0 and 38 nets; every kept item unchanged | `frozen` and goals, whole sign-off |
 | Abstract and pin order | equal to release 1.0's | equal; Liberty models at SS, TT and FF within 3.4 ps of the block at 50 port figures | `make eco-rsp-error-views` |
 | DRC, LVS | clean | clean | whole sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS in the record run (29 checks passed, none open) | `runs/eco_rsp_error.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in the record run (29 checks passed) and in the release run at 66cc885 (30 checks passed, none open) | `runs/eco_rsp_error.rst` |
 
 Figures that rest on the SRAM views are estimates, because the kit ships only
 typical views for the three macros.
