@@ -158,6 +158,41 @@ with 30 checks passed and the record within its bounds::
 
     SIGNOFF PASS kathak_ipf_rsp_error: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Rebuild from a clean clone
+--------------------------
+
+``make signoff`` in a clean clone with an empty build folder, started at
+a54828b and pulled to b54ca83 and 66cc885 between steps, rebuilt the chain of
+releases 1.0, 1.1, 1.2 and 1.4 beside the main checkout's runs. Each run's DEF
+equals the main checkout's, the swap list of ``leakage`` and the patch of
+``rsp_error`` are equal, and each sign-off gave SIGNOFF PASS against its
+record:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Step
+     - Verdict at
+     - Result
+   * - ``base_eco``
+     - 05:55
+     - SIGNOFF PASS (28 checks), own checks and views pass
+   * - ``fill_error``
+     - 07:13
+     - SIGNOFF PASS (29 checks), own checks and views pass
+   * - ``leakage``
+     - 07:48
+     - SIGNOFF PASS (29 checks), own checks, comparison and views pass
+   * - ``rsp_error``
+     - 08:47
+     - SIGNOFF PASS (29 checks), own checks pass
+
+The chain started at 04:04. The comparison and views of ``rsp_error`` were
+still running in the clone when this record was written, and were read only
+in the main checkout. The lock check had nothing to compare in the clone,
+which has no locked copy beside it.
+
 What failed or went unchecked
 -----------------------------
 

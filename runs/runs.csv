@@ -64,3 +64,4 @@ leakage_rebuild6,96,make eco and eco-fill-error and eco-leakage rebuilt leakage 
 spare,96,spare cells on leakage through GDS and whole sign-off (SIGNOFF FAIL: 595 nets rerouted onto M4 to M6 and setup 29.3 ps; spare report and trial pass),29.3,0.0,12.0,0,0,,,40068,eco_spare.rst
 rsp_error,96,"release 1.4 ECO on leakage through GDS and whole sign-off (3 cells added, 1 removed, 38 nets rerouted; record run SIGNOFF PASS)",30.7,0.0,12.6,0,0,11970,58,38882,eco_rsp_error.rst
 leakage_ss,96,"release 1.2 power and static drop at SS under release 1.4 configuration (VSS 13.6 mV, VDD 11.6 mV, 116.45 mW)",,,,not run,not run,,,,eco_rsp_error.rst
+rsp_error_clean,96,make signoff in a clean clone from a54828b pulled to 66cc885: base_eco fill_error leakage rsp_error rebuilt with DEFs equal to the main checkout; each SIGNOFF PASS against its record; rsp_error comparison and views not read there,30.7,0.0,12.6,0,0,11970,58,38882,eco_rsp_error.rst

@@ -51,12 +51,30 @@ Prefetch buffer and lookup): the read-stage register `read_error` now clears
 with the core reset, like the valid and hit registers beside it. The other
 registers that a reset edge loads on the response and request paths are read
 only under a valid that the same reset clears. The testbench patch adds 20
-reset cases to `+test=reset_core`, which fail on the RTL without the repair
-(`make check-rsp-error-test-fails`). The ECO copies the changed cone (three
-cells) into run `leakage` and routes 6 nets, and the router moved
-neighbouring nets, 18 of them clock nets, to clear the markers of its first
-pass: sign-off counts 38 nets rerouted (`runs/eco_rsp_error.rst`). Power and static drop are signed off at SS
-from this release on.
+reset cases to `+test=reset_core`. On the RTL without the repair that run
+alone fails, in the reset of one edge at one edge after the lookup (`make
+check-rsp-error-test-fails`). The ECO copies the changed cone (three cells)
+into run `leakage` and routes 6 nets, and the router moved neighbouring nets,
+18 of them clock nets, to clear the markers of its first pass: sign-off counts
+38 nets rerouted (`runs/eco_rsp_error.rst`). Power and static drop are signed
+off at SS from this release on.
+
+The whole chain rebuilds from committed files. In a clean clone with an
+empty build folder on this machine, `make signoff`, started at commit a54828b
+and pulled to b54ca83 and 66cc885 between steps (the commits add release 1.4's
+files and flags, and release 1.1's patch list stays the same byte for byte),
+rebuilt `base_eco`,
+`fill_error`, `leakage` and `rsp_error` one after another, beside the main
+checkout's runs, and reached the sign-off verdict of `rsp_error` 4 h 44 min
+after it started. Each sign-off gave SIGNOFF PASS against its
+record (28, 29, 29 and 29 checks), and each run's DEF equals that of the
+main checkout's run, from which release 1.4 was built and signed off, with the
+same 23,874 swaps in `leakage` and the same three-cell patch in `rsp_error`.
+The own checks of releases 1.0 to 1.2 and their views passed there, and so did
+the own checks of `rsp_error` (clock report, SLVT share, hold buffers, idle
+power, reset-x, scan shift, crossing hold). Its before-and-after comparison
+and views were still running when this was written, so they were not read
+from the clean clone.
 
 RTL freeze: the RTL is frozen at commit fc5006b (`rtl/` unchanged since).
 The outline is core 175.392 x 116.910 um and die 179.712 x 121.230 um.
@@ -287,8 +305,9 @@ coverage and mutants) on the RTL, the reference model against the bench's port t
 lock, design and bench checks of the patched copies of releases 1.1 and 1.4
 with their model checks, the flow through global placement with the floorplan
 check, and `signoff`'s early constraint check on the placed database, and it
-validates the sign-off configurations of releases 1.2 and 1.4. Other
-targets:
+validates the sign-off configurations of releases 1.2 and 1.4. In a fresh
+clone at commit 66cc885 with an empty HOME and no environment it passed in
+1,206 s, beside a clean clone's `make signoff`. Other targets:
 
 | Target | What it does |
 |---|---|
